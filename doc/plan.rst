@@ -32,8 +32,8 @@ Units
      - function
      - clock
    * - link_ingress (x3)
-     - input register with a two-entry skid buffer, key match against the
-       match table
+     - input register with a three-entry skid buffer, key match against
+       the match table
      - fine gates on load enables
    * - match_table
      - NUM_SESSIONS keys with enable bits, written from the ring
@@ -623,8 +623,10 @@ synchronizer. SDFH has only an inverting output, so chains invert, and the
 layout flow writes a chain table with the inversion count of each chain. Clock
 gates take scan_en on their test enable.
 
-SCAN_CHAINS is fixed at the first full-size synthesis as ``ceil(F_core / 300) +
-ceil(F_ring / 300)``, where ``F`` is the number of scanned flops on each tree.
+SCAN_CHAINS is fixed as ``ceil(F_core / 300) + ceil(F_ring / 300) + 2``, where
+``F`` is the number of scanned flops on each tree. The two spare chains keep the
+port width when a later RTL change adds up to about 600 flops. With the
+32-entry command queue, F_core is about 15,900, which gives 56 chains.
 
 The shift constraints of the flow leave scan_en free, so that hold repair sees
 the shift paths behind the clock gates. Sign-off's shift mode holds scan_en at
@@ -787,9 +789,8 @@ edge carries 66 ring, 4 clock, 2 reset, 2 test and 2 status pins plus two per
 scan chain. Even a hundred chains would leave the south pins more than 0.6 um
 apart.
 
-The measured figures are filled from the first full-size synthesis (``make
-flow-synth``) and floorplan (``make flow-floorplan``) and recorded in the run
-table in runs/.
+The measured figures come from the synthesis and floorplan of the frozen RTL
+(``make flow-floorplan``), and the run table in runs/ gives the run.
 
 .. list-table::
    :header-rows: 1
@@ -802,27 +803,27 @@ table in runs/.
    * - standard cells
      - synthesis count
      - about 48,000
-     - not yet run
+     - 64,379, of which 59,187 logic cells without buffers and ties
    * - cell area
      - synthesis report
      - about 6,270 um2
-     - not yet run
+     - 12,188 um2 with the six SRAMs
    * - scanned flops and SCAN_CHAINS
      - see Test
      - from synthesis
-     - not yet run
+     - 15,883 (15,705 on core_clk, 178 on ring_clk), 56 chains
    * - core size
      - area / 0.54, 3:2
      - 168 x 112 um
-     - not yet run
+     - 194.400 x 129.600 um (25,194 um2)
    * - die size
      - core plus margin
      - from floorplan
-     - not yet run
+     - 197.640 x 131.760 um (26,041 um2)
    * - utilization at floorplan
      - (cells + taps + macros) / core
      - 54%
-     - not yet run
+     - 53.83%
 
 Port budgets
 ~~~~~~~~~~~~

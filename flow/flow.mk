@@ -91,7 +91,7 @@ FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 FLOW_PLACE_INPUTS = flow/settings/common.tcl flow/settings/place.tcl flow/scripts/timing.tcl $(FLOW_CONSTRAINTS)
 
 $(FLOW_OUT)/global_place.sha: $(FLOW_OUT)/2_3_pdn.odb flow-force
-	$(call flow_hash,$< $(FLOW_PLACE_INPUTS) flow/scripts/global_place.tcl)
+	$(call flow_hash,$< $(FLOW_PLACE_INPUTS) flow/settings/scan.tcl flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl)
 
 $(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/global_place.sha
 	$(call flow_run,3_1_place_gp,$(FLOW_OPENROAD) flow/scripts/global_place.tcl)

@@ -1,6 +1,6 @@
 module murten_rob #(
   parameter int         NUM_SESSIONS = 24,
-  parameter int         SCAN_CHAINS = 48,
+  parameter int         SCAN_CHAINS = 56,
   parameter logic [5:0] RING_NODE_ID = 6'h05
 ) (
   input  logic                   mac_clk,

@@ -343,68 +343,154 @@ verdict [expr {$high_wires eq {}}] signal_wires \
   [expr {$high_wires eq {} ? "no signal wire above $top_layer_limit" : "above $top_layer_limit: [lrange $high_wires 0 9]"}]
 
 # scan chains
+# Every chain is followed back from its scan output to a scan input, and
+# every flop's clock back to the cell that starts its tree.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_start {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return {}
+}
+
 set scan_flops {}
-set tied 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
-    set si_net [[$inst findITerm SI] getNet]
-    if {$si_net ne "NULL"} {
-      foreach iterm [$si_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-          incr tied
-          break
-        }
-      }
-    }
   }
 }
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend scan_outputs $index
+  }
+}
+set scan_outputs [lsort -integer $scan_outputs]
+set scan_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+    incr scan_inputs
+  }
+}
+
+set port_errors {}
+set length_errors {}
+set domain_errors {}
+set end_errors {}
+set lengths {}
+set seen {}
+set domain_roots [dict values $scan_domains]
+foreach index $scan_outputs {
+  set net [[$block findBTerm scan_out\[$index\]] getNet]
+  set flops {}
+  set start {}
+  while {$net ne "NULL" && [llength $flops] <= [llength $scan_flops]} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set start [$bterm getName]
+      }
+    }
+    if {$start ne {}} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$start ne "scan_in\[$index\]" || $flops eq {}} {
+    set found [expr {$start eq {} ? "no scan input" : $start}]
+    lappend port_errors "scan_out\[$index\] leads back to $found through [llength $flops] flops"
+  }
+  if {$flops eq {}} {
+    continue
+  }
+  lappend lengths [llength $flops]
+  if {[llength $flops] > $chain_limit} {
+    lappend length_errors "chain $index holds [llength $flops] flops"
+  }
+  set starts {}
+  foreach inst $flops {
+    dict incr seen $inst
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![info exists clock_of($clock_net)]} {
+      set clock_of($clock_net) [clock_start $clock_net]
+    }
+    dict set starts $clock_of($clock_net) 1
+  }
+  set starts [dict keys $starts]
+  if {[llength $starts] != 1 || [lindex $starts 0] ni $domain_roots} {
+    lappend domain_errors "chain $index is clocked from [join $starts {, }]"
+  }
+  # the chain is listed from scan_out back to scan_in
+  if {[string match $scan_sync_first_stage [[lindex $flops 0] getName]]} {
+    lappend end_errors "chain $index ends on [[lindex $flops 0] getName]"
+  }
+}
+set chained 0
+set twice 0
+dict for {inst count} $seen {
+  incr chained
+  if {$count > 1} {
+    incr twice
+  }
+}
+set longest [expr {$lengths eq {} ? 0 : [tcl::mathfunc::max {*}$lengths]}]
+set shortest [expr {$lengths eq {} ? 0 : [tcl::mathfunc::min {*}$lengths]}]
+
 if {$scan_flops eq {}} {
-  verdict 0 scan_chains "no scan flop in the database"
-} elseif {$tied == [llength $scan_flops]} {
-  puts "SKIP scan_chains: the chains are not stitched yet (all [llength $scan_flops] scan inputs tied low),\
-    so chain length is not checked; this skip is no failure until stitching lands"
-} else {
-  # follow each chain back from its scan output through buffers and inverters
-  set lengths {}
-  set chained 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      continue
-    }
-    set length 0
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        incr length
-        set net [[$inst findITerm SI] getNet]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        set net [[$inst findITerm A] getNet]
-      } else {
-        break
-      }
-      if {$length > [llength $scan_flops]} {
-        break
-      }
-    }
-    lappend lengths $length
-    incr chained $length
-  }
-  set longest [expr {$lengths eq {} ? 0 : [tcl::mathfunc::max {*}$lengths]}]
-  verdict [expr {$longest <= $chain_limit && $chained == [llength $scan_flops]}] scan_chains \
-    "[llength $lengths] chains, longest $longest of at most $chain_limit, $chained of [llength $scan_flops] scan flops chained"
+  lappend port_errors "no scan flop in the database"
 }
+if {$scan_outputs eq {} || [llength $scan_outputs] != $scan_inputs} {
+  lappend port_errors "[llength $scan_outputs] scan outputs and $scan_inputs scan inputs"
+}
+if {$chained != [llength $scan_flops] || $twice} {
+  lappend port_errors "$chained of [llength $scan_flops] scan flops chained, $twice of them twice"
+}
+verdict [expr {$port_errors eq {}}] scan_chains [expr {$port_errors eq {} ? \
+  "[llength $lengths] chains from scan_in to scan_out of the same index, all [llength $scan_flops] scan flops chained once" : \
+  "[llength $port_errors] faults: [join [lrange $port_errors 0 9] {; }]"}]
+foreach {item errors passed} [list \
+  chain_length $length_errors "longest $longest, shortest $shortest, at most $chain_limit" \
+  chain_domains $domain_errors "each chain on one of [join $domain_roots {, }]" \
+  chain_ends $end_errors "no chain ends on a synchronizer's first stage"] {
+  if {$lengths eq {}} {
+    verdict 0 $item "no stitched chain to check"
+  } else {
+    verdict [expr {$errors eq {}}] $item [expr {$errors eq {} ? $passed : [join [lrange $errors 0 9] "; "]}]
+  }
+}
+verdict [expr {$scan_chain_limit <= $chain_limit}] chain_setting "scan_chain_limit $scan_chain_limit"
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings/common.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/scan.tcl
 
 # timing-driven placement weighs setup only, so the fast corner waits
 set corners slow
@@ -63,6 +64,11 @@ if {$routability_driven} {
   lappend placement_args -routability_driven
 }
 global_placement {*}$placement_args
+
+# scan chains by location
+unset_dont_touch [get_nets scan_tie_low_*]
+unset_dont_touch [get_cells scan_tie_low_*]
+source $flow_dir/scripts/scan_stitch.tcl
 
 global_connect
 estimate_parasitics -placement

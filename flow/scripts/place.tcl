@@ -8,8 +8,6 @@ source $flow_dir/scripts/timing.tcl
 
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_touch [get_nets scan_tie_low_*]
-set_dont_touch [get_cells scan_tie_low_*]
 estimate_parasitics -placement
 
 # electrical repair

@@ -73,6 +73,7 @@ proc add_enable_buffer {} {
 
 # swap plain flops for scan flops of the same drive and flavour
 set swapped 0
+set swapped_by_domain {}
 set left_by_pattern {}
 set left_by_clock {}
 set other_flops {}
@@ -101,10 +102,11 @@ foreach inst [$block getInsts] {
     set roots($clock_net) [clock_root $clock_net]
   }
   set root $roots($clock_net)
-  if {[lindex $root 0] eq "port" && [lindex $root 1] ni $scan_clock_ports} {
+  if {[lindex $root 0] ne "cell" || [lindex $root 1] ni [dict values $scan_domains]} {
     lappend left_by_clock "$name [lindex $root 1]"
     continue
   }
+  dict incr swapped_by_domain [lindex $root 1]
 
   set connections {}
   foreach pin {CLK D QN} {
@@ -128,6 +130,9 @@ foreach inst [$block getInsts] {
 
 set report [open $output_dir/reports/scan_swap.txt w]
 puts $report "swapped to SDFH: $swapped"
+dict for {domain root} $scan_domains {
+  puts $report "  $domain ($root): [expr {[dict exists $swapped_by_domain $root] ? [dict get $swapped_by_domain $root] : 0}]"
+}
 puts $report "left by name: [llength $left_by_pattern]"
 foreach name $left_by_pattern {
   puts $report "  $name"
@@ -140,7 +145,7 @@ puts $report "other sequential cells: [llength $other_flops]"
 foreach entry $other_flops {
   puts $report "  $entry"
 }
-puts $report "scan chains: not stitched, SI tied low by $tie_count tie cells, SE buffered by $buffer_count buffers"
+puts $report "scan inputs tied low by $tie_count tie cells until stitching, SE buffered by $buffer_count buffers"
 close $report
 puts [exec cat $output_dir/reports/scan_swap.txt]
 
