@@ -4,8 +4,10 @@ Murten-ROB design review
 The plan was examined by working concrete cases through it step by step, in
 normal operation, at its limits, across mode changes and against its budgets.
 Rows DR-1 to DR-15 come from the first examination and rows SR-1 to SR-6 from
-a second one of the revised plan, and each gives the failing case, the fix now
-in the Murten-ROB specification and the test or run that covers it. The
+a second one of the revised plan. Rows RT-1 to RT-3 are faults that the
+testbench and the switching simulation found in the RTL, where the fix changed
+the plan. Each row gives the failing case, the fix now in the Murten-ROB
+specification and the test or run that covers it. The
 results of those tests are reported in the README.
 
 .. list-table::
@@ -199,3 +201,30 @@ results of those tests are reported in the README.
      - While a switch is unfinished and all mux enables are low, the ring
        node changes the select without a new handshake.
      - switching simulation
+   * - RT-1
+     - Credits taken at admission, as DR-6 first fixed it, come too late for
+       a word that the link has already transferred. With the command queue
+       full, that word waits in the skid buffer for a credit, and its verdict
+       misses the 8-cycle limit under rel_tready backpressure.
+     - high
+     - A word takes its credits when ready is raised for it. Ready rises on
+       all links that ask, or on none, and only while the command queue and
+       both write queues have room for every word that may then arrive. The
+       skid buffer holds three words, and the command queue 32 entries.
+     - test=backpressure, verdict latency assertion in every run
+   * - RT-2
+     - A rate switch under full traffic stops the release engine on pause
+       while words in the skid buffers still wait for release credits, so
+       the pipeline never drains and the switch hangs before rate_busy rises.
+     - high
+     - Release pauses only once the links, P1, P2 and the verdict ports are
+       empty.
+     - switching simulation
+   * - RT-3
+     - A core reset asserted in mid-traffic reaches the port ready and valid
+       flops only through the synchronizer, so for two cycles a link can
+       transfer a word into a core that is already in reset.
+     - medium
+     - The port ready and valid flops take the synchronized core reset
+       asynchronously.
+     - test=reset
