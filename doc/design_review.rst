@@ -39,7 +39,7 @@ results of those tests are reported in the README.
      - P1 is the only writer of the head. Timeout skips enter through the
        arbiter. One ordered command stream, with the hole filler travelling
        with its run.
-     - make model (message model), test=holes, test=races
+     - make model (message model), test=holes (MSG-4), test=races
    * - DR-3
      - One session on two links arriving 1, 0, 3, 2. With one bank write per
        cycle free of release reads, throughput falls to 667 MPDUs per 1000
@@ -162,7 +162,7 @@ results of those tests are reported in the README.
        start upward and for the new start's row below the new start. Each is
        retired by the first write to its row, and masks on one row are
        merged.
-     - test=blockack, make model (pipeline model)
+     - test=blockack (PIPE-1, PIPE-2), make model (pipeline model)
    * - SR-2
      - A fill moves the head past a stored slot whose release read is still
        pending, and a new descriptor for that slot overwrites it first,
@@ -170,7 +170,7 @@ results of those tests are reported in the README.
      - high
      - Unread bit per slot, set by the bank write and cleared by the release
        read. A queued write to an unread slot waits and the read goes first.
-     - test=backpressure, make model (pipeline model)
+     - test=backpressure (MSG-5), make model (pipeline model)
    * - SR-3
      - An MPDU 32 or more ahead of the head has no valid command. Its slot
        belongs to a sequence number that the head has not passed yet, and no
@@ -178,7 +178,7 @@ results of those tests are reported in the README.
      - high
      - The head first moves to sn - 31, and one command (advance and store)
        carries the new head and the descriptor.
-     - test=races
+     - test=races (MSG-2)
    * - SR-4
      - No operation opens a session at its starting sequence number or
        empties a reused one, so a reopened session keeps its old window,
@@ -186,7 +186,7 @@ results of those tests are reported in the README.
      - high
      - Session open and close are ordered operations through the arbiter and
        P1.
-     - test=ring
+     - test=ring (MSG-1, MSG-3)
    * - SR-5
      - An export reads a stale row on the edge on which P2 writes it. The
        bank returns the old row, the lap tag is already cleared, and the

@@ -245,10 +245,11 @@ MSG-1, close overtakes a matched frame (message model)
       was specified to drain the session's MPDUs without saying how.
    :Rule: The close waits until no link holds a frame matched to the
       session.
-   :Bench case: A frame of session s waits on link 1 behind a burst on link
-      0 while the ring closes s. The frame gets the verdict of the open
-      session and its descriptor leaves before the close completes. A frame
-      that arrives after the close gets no session.
+   :Bench case: test=ring. Frames of session s arrive on link 1 while links
+      0 and 2 stream and the ring closes s. Every frame transferred before the
+      close gets the verdict of the open session and its descriptor is
+      released. The frames after it, and a frame sent once the close has
+      completed, get no session.
 
 MSG-2, the advance stops on a stored slot (message model)
    :Trace: Window start and head 0, with sn 1 stored. sn 4 arrives four
@@ -258,8 +259,8 @@ MSG-2, the advance stops on a stored slot (message model)
       timeout can release, and the timeout wheel times holes only.
    :Rule: After the advance the head runs over stored slots and releases
       them, and an MPDU that the run reaches is released at once.
-   :Bench case: sn 1 is stored, then sn 32 arrives. sn 1 leaves at once, and
-      sn 32 waits for 2 to 31.
+   :Bench case: test=races. sn 1 is stored, then sn 32 arrives. sn 1 leaves
+      at once, and sn 32 waits for 2 to 31.
 
 MSG-3, open while the closed session still owes a descriptor (message model)
    :Trace: sn 0 is accepted at the head while rel_tready is low, so its
@@ -269,10 +270,10 @@ MSG-3, open while the closed session still owes a descriptor (message model)
       session starts while the old one still sends.
    :Rule: Open waits until the command queue, the write queue and the
       unread bits hold nothing of the session.
-   :Bench case: With rel_tready low, session s accepts sn 0 in order and
-      stores sn 2, 3 and 4, and the ring closes s and opens it again at once.
-      When rel_tready rises, sn 0, 2, 3 and 4 leave in that order before any
-      descriptor of the new session.
+   :Bench case: test=ring. With rel_tready low, session s accepts sn 0 in
+      order and stores sn 2, 3 and 4, and the ring closes s and opens it again
+      at once. When rel_tready rises, sn 0, 2, 3 and 4 leave in that order
+      before any descriptor of the new session.
 
 MSG-4, a timeout skip after its hole changed (message and pipeline models)
    :Trace: In an earlier version of the message model the wheel's request
@@ -287,9 +288,10 @@ MSG-4, a timeout skip after its hole changed (message and pipeline models)
    :Fault: A skip acts on a hole that is no longer the one the wheel timed.
    :Rule: P1 applies a skip only if the head is a hole with a descriptor
       stored behind it (see Rules).
-   :Bench case: A timeout skip and the MPDU that fills the timed hole reach
-      the arbiter in the same cycle, and again one cycle apart. The
-      descriptors leave in order, and the next hole is not skipped.
+   :Bench case: test=holes. The MPDU that fills the timed hole is sent one
+      cycle later in each of 24 rounds, so that it reaches the arbiter before
+      the timeout skip, in the same cycle and one cycle after it. The
+      descriptors leave in order, and the next hole is not skipped early.
 
 MSG-5, a newer write to a slot passes an older one (message model)
    :Trace: The order of writes within a bank was not specified, so the model
@@ -299,9 +301,9 @@ MSG-5, a newer write to a slot passes an older one (message model)
       write of sn 8 first, because slot 0 is not unread yet.
    :Fault: The release read for sn 4 returns sn 8.
    :Rule: Each bank writes its oldest entry.
-   :Bench case: While a release keeps the even bank busy, sn x is stored and
-      then sn x + 32 arrives. Both leave in order with their own
-      descriptors.
+   :Bench case: test=backpressure. While a 16-beat run of another session
+      of the group reads both banks, sn x is stored and then sn x + 32
+      arrives. Both leave in order with their own descriptors.
 
 PIPE-1, a merged clear that P2 retires on the same edge (pipeline model)
    :Trace: Window start 0. sn 8, past the window end, moves the start to 1,
@@ -311,10 +313,10 @@ PIPE-1, a merged clear that P2 retires on the same edge (pipeline model)
       flops still show it, into the old-start clear of row 0.
    :Fault: The merged mask clears the bit of sn 8, which is in the window.
    :Rule: P1 merges only clears that P2 does not retire on that edge.
-   :Bench case: From start 0, sn 1024 arrives on one link and a BlockAck
-      request with ssn 4 on the other in the next cycle, and then sn 1024
-      again. The retry is a duplicate, and an export shows 1024 as
-      received.
+   :Bench case: test=blockack. From start 0, sn 1024 arrives on one link and
+      a BlockAck request with ssn 4 on the other in the same or the next
+      cycle, and then sn 1024 again. The retry is a duplicate, and an export
+      shows 1024 as received.
 
 PIPE-2, two moves back to back (pipeline model)
    :Trace: Window start 1. sn 10, past the window end, is in P1 and moves the
@@ -324,9 +326,11 @@ PIPE-2, two moves back to back (pipeline model)
    :Fault: One cycle later the request needs the old-start clear for row 1
       while row 0 still holds it.
    :Rule: The arbiter counts a move in P1 as holding the old-start clear.
-   :Bench case: sn 10 to 63 are received from start 10, then sn 1100 and a
-      BlockAck request with ssn 150 arrive in consecutive cycles, and then
-      sn 1034. sn 1034 is accepted.
+   :Bench case: test=blockack. sn 10 to 63 are received from start 10, then
+      sn 1100 and a BlockAck request with ssn 150 arrive on two links on the
+      same edge, once in each link order, and then sn 1034 and sn 1070. Their bits were cleared by the
+      moves, so sn 1034, which lies behind the head at 1069, is late and not
+      a duplicate, and sn 1070 is accepted.
 
 Rules that the models confirm
 -----------------------------
@@ -341,13 +345,14 @@ rule left out                          trace and bench case
 P1's lap tag wins over P2's write on   sn 0 is in P2 while a BlockAck
 the same edge                          request moves the start from 0 to 4,
                                        so row 0 keeps the bit of sn 0 for
-                                       sn 8. Bench: sn 5, at once a
-                                       request with ssn 128, then sn 1029,
-                                       which is accepted.
+                                       sn 8. Bench (test=blockack): sn 5,
+                                       at once a request with ssn 128,
+                                       then sn 1029, which is accepted.
 P1's new clear wins over P2's retire   sn 0 is in P2 while sn 8 moves the
 on the same edge                       start to 1, so bit 0 of row 0 keeps
-                                       sn 0 for sn 8. Bench: sn 0 and sn
-                                       1024 back to back, both accepted.
+                                       sn 0 for sn 8. Bench
+                                       (test=blockack): sn 0 and sn 1024
+                                       back to back, both accepted.
 the export takes P2's row on the       sn 0 is written on the edge of the
 edge on which P2 writes it             export's read of row 0, and the
                                        export reports it missing. Bench: an

@@ -219,6 +219,7 @@ module murten_rob_tb;
     // reevaluate the design for a port written from inside a class
     bit        pin_core_rst_n;
     bit        pin_ring_rst_n;
+    bit        pin_test_mode;
     bit        pin_link_valid [3];
     bit [95:0] pin_link_data [3];
     bit        pin_rel_tready;
@@ -1090,6 +1091,7 @@ module murten_rob_tb;
       link_word creator;
       link_word late;
       longint   gap;
+      int       early;
 
       power_up();
       for (int s = 0; s < 8; s++) open_session(s, key_of(s), 12'(100 * s));
@@ -1171,9 +1173,57 @@ module murten_rob_tb;
       wait_steps(1900);
       wait_drained();
       check_skip(creator, creator, 1, 900, "default tick");
-
       wait_no_holes(4000);
+
+      // a hole in every session, with stores behind it every 30 cycles until
+      // its timeout is near, while other sessions and unknown keys pass by. A
+      // session's hole appears 10 cycles after the one before, so that only a
+      // few expire on one tick.
+      write_register(TICK_RELOAD_HIGH, 60);
+      write_register(HOLE_TIMEOUT, 3);
+      for (int s = 8; s < SESSIONS; s++) open_session(s, key_of(s), 12'(150 * s));
+      wait_steps(100);
+      begin
+        link_word  creators [SESSIONS];
+        bit [11:0] heads [SESSIONS];
+        for (int s = 0; s < SESSIONS; s++) heads[s] = tracker.lead().head[s];
+        for (int t = 0; t < SESSIONS + 33; t++) begin
+          if (t < SESSIONS) creators[t] = send(t % 3, t, heads[t] + 12'd1);
+          for (int s = 0; s < SESSIONS && s + 3 <= t; s++)
+            if ((t - s) % 3 == 0 && t - s <= 15) void'(send(s % 3, s, heads[s] + 12'(1 + (t - s) / 3)));
+          void'(send_key((t + 1) % 3, 16'hE000 + 16'(t), 12'(t)));
+          wait_steps(10);
+        end
+        wait_no_holes(4000);
+        wait_drained();
+        for (int s = 0; s < SESSIONS; s++) check_skip(creators[s], creators[s], 3, 60, $sformatf("hole of session %0d", s));
+      end
+
+      // MSG-4: the fill of a timed hole meets its skip at the arbiter. The fill
+      // is swept one cycle at a time across the expiry, so it is arbitrated
+      // ahead of the skip, in the same cycle and one cycle behind it.
+      write_register(TICK_RELOAD_HIGH, 6);
+      write_register(HOLE_TIMEOUT, 1);
+      wait_steps(20);
+      early = 0;
+      for (int offset = 0; offset < 24; offset++) begin
+        int        s = 2 + offset % 2;
+        bit [11:0] h = tracker.lead().head[s];
+        link_word  fill;
+        words.delete();
+        creator = send(1, s, h + 12'd1);
+        words.push_back(creator);
+        words.push_back(send(2, s, h + 12'd3));
+        fill = send(0, s, h, 0, offset);
+        wait_drained();
+        wait_no_holes(400);
+        wait_drained();
+        expect_released(words, "descriptors around a skip racing its fill");
+        if (fill.verdict == LATE) early++;
+      end
+      note($sformatf("NOTE skip against the fill of its hole: the skip went first %0d of 24 times", early));
       write_register(HOLE_TIMEOUT, 0);
+      write_register(TICK_RELOAD_HIGH, 900);
       close_all();
     endtask
 
@@ -1335,6 +1385,102 @@ module murten_rob_tb;
       wait_drained();
       check_session_state(3);
 
+      // PIPE-1: a move by data and a request in the same or the next cycle, then the retry
+      for (int round = 0; round < 4; round++) begin
+        int data_link = round < 2 ? 0 : 1;
+        open_session(8, key_of(8), 0);
+        words.delete();
+        words.push_back(send(data_link, 8, 1024));
+        void'(send(1 - data_link, 8, 4, BAR, round % 2));
+        wait_drained();
+        expect_verdict(words[0], ACCEPT, "sn 1024 from window start 0");
+        w = send(2, 8, 1024, EXPORT);
+        wait_drained();
+        expect_verdict(w, DUPLICATE, "retry of sn 1024 after the request to 4");
+        begin
+          seen_export_t seen = tracker.observed.exports[tracker.observed.exports.size() - 1];
+          if (seen.session != 8 || seen.ssn != 4) fail("no export of session 8 at window start 4");
+          else if (!seen.rows[15][60]) fail("the export does not show sn 1024 as received");
+        end
+      end
+
+      // PIPE-2: two moves back to back while the old start's clear is held
+      for (int round = 0; round < 2; round++) begin
+        link_word late;
+        open_session(9, key_of(9), 10);
+        for (int sn = 10; sn < 64; sn++) void'(send(sn % 3, 9, 12'(sn)));
+        wait_drained();
+        void'(send(round, 9, 1100));
+        void'(send(1 - round, 9, 150, BAR));
+        late = send(2, 9, 1034, 0, 3);
+        w = send(2, 9, 1070);
+        wait_drained();
+        expect_verdict(late, LATE, "sn 1034 behind the head after two moves");
+        expect_verdict(w, ACCEPT, "sn 1070 after two moves");
+        check_session_state(9);
+      end
+
+      // the lap tag set by P1 wins over the write of P2 on the same edge
+      open_session(10, key_of(10), 0);
+      words.delete();
+      void'(send(0, 10, 5));
+      void'(send(1, 10, 128, BAR));
+      words.push_back(send(2, 10, 1029, 0, 3));
+      wait_drained();
+      expect_verdict(words[0], ACCEPT, "sn 1029 after sn 5 and a request to 128");
+
+      // the new clear set by P1 wins over the retire of P2 on the same edge
+      for (int round = 0; round < 2; round++) begin
+        open_session(11, key_of(11), 0);
+        words.delete();
+        words.push_back(send(0, 11, 0));
+        words.push_back(send(round, 11, 1024, 0, round));
+        wait_drained();
+        expect_verdict(words[0], ACCEPT, "sn 0 from window start 0");
+        expect_verdict(words[1], ACCEPT, "sn 1024 right behind sn 0");
+      end
+      for (int s = 8; s < 12; s++) begin
+        check_session_state(s);
+        close_session(s);
+      end
+      wait_drained();
+
+      // requests that move the start within its own row, forward and nearly
+      // a whole window, from starts at several bit positions
+      for (int round = 0; round < 8; round++) begin
+        bit [5:0]  offsets [4] = '{6'd0, 6'd2, 6'd13, 6'd39};
+        bit [11:0] ws = 12'(64 * (3 + round) + offsets[round % 4]);
+        bit [11:0] target = round < 4 ? ws + 12'd5 : ws + 12'd1020;
+        open_session(12, key_of(12), ws);
+        for (int i = 0; i < 4; i++) void'(send(0, 12, ws + 12'(i)));
+        void'(send(0, 12, ws + 12'd1021));
+        void'(send(0, 12, ws + 12'd1022));
+        void'(send(0, 12, ws + 12'd1023));
+        void'(send(1, 12, target, BAR, 8));
+        words.delete();
+        for (int i = 1020; i < 1028; i++) words.push_back(send(2, 12, ws + 12'(i), 0, i == 1020 ? 12 : 0));
+        wait_drained();
+        if (round < 4) begin
+          expect_verdict(words[1], DUPLICATE, "sn ws + 1021 after a move inside its row");
+          expect_verdict(words[4], ACCEPT, "sn ws + 1024 after a move inside its row");
+        end else begin
+          expect_verdict(words[2], DUPLICATE, "sn ws + 1022 after a move around the window");
+          expect_verdict(words[4], ACCEPT, "sn ws + 1024 after a move around the window");
+        end
+        check_session_state(12);
+      end
+
+      // a stream past the window end, each sn moving the start by one
+      open_session(13, key_of(13), 12'd40);
+      for (int sn = 40; sn < 40 + 1024 + 140; sn++) void'(send(0, 13, 12'(sn)));
+      wait_drained();
+      for (int sn = 1000; sn < 40 + 1024 + 140; sn += 3) void'(send(1 + sn % 2, 13, 12'(sn)));
+      wait_drained();
+      check_session_state(13);
+      close_session(12);
+      close_session(13);
+      wait_drained();
+
       // random requests and moves
       for (int s = 4; s < 8; s++) open_session(s, key_of(s), 12'(below(4096)));
       repeat (2000) begin
@@ -1432,6 +1578,24 @@ module murten_rob_tb;
         void'(send(0, 15, 12'(below(4096)), EXPORT));
         wait_drained();
       end
+
+      // an export read while its session moves the window by data, one sn
+      // at a time, with every cycle's P1 read on the same bank so that each
+      // row waits for a bubble. Positions that leave the window take newer
+      // sequence numbers, which no export of the old start may show. A second
+      // request of the session follows the first by a few words.
+      for (int round = 0; round < 4; round++) begin
+        int        s = 16 + round;
+        int        other = 20 + round;
+        bit [11:0] ws = 12'(64 * round + (round % 2 == 1 ? 0 : 21));
+        open_session(s, key_of(s), ws);
+        void'(send(1, s, ws, BAR | EXPORT));
+        for (int j = 0; j < 300; j++) begin
+          void'(send(1, s, ws + 12'(1024 + j), j == 2 + 2 * round ? EXPORT : 0));
+          void'(send(2, other, 12'(below(4096))));
+        end
+        wait_drained();
+      end
       close_all();
     endtask
 
@@ -1499,6 +1663,31 @@ module murten_rob_tb;
         words.push_back(w);
         wait_drained();
         expect_released(words, "sn 32 and 33");
+      end
+
+      // MSG-5: while a 16-beat run of session 8 reads both banks of its group,
+      // session 9 stores sn x and then sn x + 32 into the same slot
+      for (int round = 0; round < 8; round++) begin
+        bit [11:0] run_head = tracker.lead().head[8];
+        bit [11:0] h = tracker.lead().head[9];
+        bit [11:0] x = h + 12'(2 + round % 2);
+        link_word  first;
+        link_word  second;
+        for (int sn = 1; sn < 32; sn++) void'(send(sn % 3, 8, run_head + 12'(sn)));
+        wait_drained();
+        void'(send(0, 8, run_head));
+        first = send(1, 9, x, 0, round / 2);
+        second = send(2, 9, x + 12'd32, 0, round / 2 + 1 + round % 3);
+        wait_drained();
+        expect_verdict(second, ACCEPT, "sn x + 32 after sn x");
+        words.delete();
+        words.push_back(first);
+        expect_released(words, "sn x passed by sn x + 32");
+        expect_held(second, "sn x + 32 in the slot of sn x");
+        for (int sn = 1; sn < 32; sn++) words.push_back(send(sn % 3, 9, x + 12'(sn)));
+        words.push_back(second);
+        wait_drained();
+        expect_released(words, "sn x + 1 to x + 32");
       end
 
       // random backpressure under load with pairs on two links
@@ -1598,6 +1787,25 @@ module murten_rob_tb;
       switch_rate(0);
       for (int l = 0; l < 3; l++) stream(l, l, 100);
       wait_drained();
+
+      // the switch reads as unfinished until the pause after it ends
+      write_register(RATE_PAUSE, 1500);
+      for (int low = 1; low >= 0; low--) begin
+        fork
+          switch_rate(low[0]);
+          begin
+            wait_ring(2);
+            while (ring_waiting) @(ring_step_done);
+            wait_ring(20);
+            read_register(CLOCK_STATUS, value);
+            if (!rate_busy_seen) fail("rate_busy fell before CLOCK_STATUS was read in the pause");
+            else if (!value[3]) fail($sformatf("CLOCK_STATUS %h in the pause after a switch shows it finished", value));
+          end
+        join
+        wait_ring(8);
+        expect_register(CLOCK_STATUS, low ? 32'h2 : 32'h1, 32'h1F);
+      end
+      write_register(RATE_PAUSE, 64);
       close_all();
     endtask
 
@@ -1701,6 +1909,75 @@ module murten_rob_tb;
             fail("a descriptor of the new key came out ahead of the old key's");
       end
 
+      // MSG-3: close and reopen at once while rel_tready holds every release
+      for (int round = 0; round < 2; round++) begin
+        bit [11:0] h = tracker.lead().head[1];
+        link_word  fresh [$];
+        bit        closed = 0;
+        words.delete();
+        rel_force_low = 1;
+        words.push_back(send(0, 1, h));
+        for (int sn = 2; sn < 5; sn++) words.push_back(send(sn % 3, 1, h + 12'(sn)));
+        foreach (words[i]) wait_answered(words[i]);
+        fork
+          begin
+            close_session(1);
+            closed = 1;
+            open_session(1, key_of(1), h + 12'd100);
+          end
+          begin
+            while (!closed) @(step_done);
+            wait_ring(4 + 10 * round);
+            expect_held(words[0], "sn 0 while rel_tready is low");
+            rel_force_low = 0;
+          end
+        join
+        for (int sn = 100; sn < 108; sn++) fresh.push_back(send(sn % 3, 1, h + 12'(sn)));
+        wait_drained();
+        expect_released(words, "descriptors owed by the closed session");
+        expect_released(fresh, "descriptors of the reopened session");
+        if (released_at.exists(fresh[0].data[63:0]) && released_at.exists(words[3].data[63:0]) &&
+            released_at[fresh[0].data[63:0]] < released_at[words[3].data[63:0]])
+          fail("a descriptor of the reopened session came out ahead of the closed session's");
+      end
+
+      // MSG-1: frames of session 2 matched on link 1 while links 0 and 2
+      // stream, and a close of session 2 from the ring
+      for (int s = 4; s < 6; s++) next_sn[s] = tracker.lead().head[s];
+      for (int round = 0; round < 4; round++) begin
+        bit [11:0] h = tracker.lead().head[2];
+        link_word  frames [$];
+        link_word  accepted [$];
+        bit        closed_seen = 0;
+        fork
+          begin
+            stream(0, 4, 150);
+            stream(2, 5, 150);
+            for (int i = 0; i < 80; i++) frames.push_back(send(1, 2, h + 12'(i), 0, 1));
+          end
+          begin
+            wait_steps(20 + 23 * round);
+            close_session(2);
+          end
+        join
+        wait_drained();
+        foreach (frames[i]) begin
+          if (frames[i].verdict == NO_SESSION) begin
+            closed_seen = 1;
+          end else if (closed_seen || frames[i].verdict != ACCEPT) begin
+            fail($sformatf("frame %0d of a closing session got verdict %0d", i, frames[i].verdict));
+          end else begin
+            accepted.push_back(frames[i]);
+          end
+        end
+        if (!closed_seen || accepted.size() == 0) fail("the close did not fall between the frames of link 1");
+        expect_released(accepted, "frames answered before the close");
+        w = send(1, 2, h + 12'd80);
+        wait_drained();
+        expect_verdict(w, NO_SESSION, "frame after the close");
+        open_session(2, key_of(2), h + 12'd200);
+      end
+
       // session writes against traffic
       for (int s = 4; s < 8; s++) next_sn[s] = tracker.lead().head[s];
       for (int round = 0; round < 6; round++) begin
@@ -1745,6 +2022,24 @@ module murten_rob_tb;
       w = send_key(0, 16'h4242, 5);
       wait_drained();
       expect_verdict(w, NO_SESSION, "session written while the core was in reset");
+
+      // test_mode puts the node on scan_clk, which the bench drives in step
+      // with ring_clk but 0.7 ns ahead of it. test_mode is a static input, and
+      // the core ports are not checked once it has moved the core clock in
+      // mid-run, so this comes last.
+      wait_drained();
+      monitor_on = 0;
+      pin_test_mode = 1;
+      ->pins_changed;
+      wait_ring(4);
+      for (int i = 0; i < 8; i++) begin
+        bit [1:0] kind = 2'(i % 4);
+        forward({kind, kind == 0 || kind == 3 ? NODE : NODE + 6'd1 + 6'(i), 2'(i), 10'(97 * i), 12'(333 * i)}, random32());
+        wait_ring(i % 3);
+      end
+      wait_ring(8);
+      if (forwards.size() > 0) fail($sformatf("%0d ring packets were not forwarded in test mode", forwards.size()));
+      expect_register(RING_ID, 32'h524F4201);
     endtask
 
     // resets
@@ -1811,27 +2106,38 @@ module murten_rob_tb;
       for (int s = 0; s < 4; s++) expect_register(SESSION + 12'(s), 0);
       reopen(0, 3);
 
-      // ring alone in mid-traffic, cut after the header and after the whole packet
-      for (int round = 0; round < 2; round++) begin
+      // ring alone in mid-traffic, cut after the header, after the whole packet,
+      // and while the core holds the write for lack of a command credit
+      for (int round = 0; round < 3; round++) begin
+        bit [31:0] written = {1'b1, 3'b000, 12'(77 + round), 16'hCAFE ^ 16'(round)};
         read_register(SESSION + 12'd3, prior);
+        if (round == 2) begin
+          rel_force_low = 1;
+          steady_traffic(40);
+          wait_steps(250);
+        end
         fork
-          steady_traffic(300);
+          if (round < 2) steady_traffic(300);
           begin
             wait_steps(50);
             fork
-              write_session(3, {1'b1, 3'b000, 12'd77, 16'hCAFE}, -1);
+              write_session(3, written, -1);
               begin
-                wait_ring(round == 0 ? 2 : 4);
+                wait_ring(round == 0 ? 2 : round == 1 ? 4 : 12);
                 ring_reset_pulse(3);
+                if (round == 2) begin
+                  wait_steps(40);
+                  rel_force_low = 0;
+                end
               end
             join
             read_register(SESSION + 12'd3, value);
-            if ((value & 32'h8FFF_FFFF) == {1'b1, 3'b000, 12'd77, 16'hCAFE}) begin
+            if ((value & 32'h8FFF_FFFF) == written) begin
               if (round == 0) fail("a write cut after its header was performed");
               tracker.write_pending = 1;
               tracker.write_done(cycle + 1);
-              session_key[3] = 16'hCAFE;
-              next_sn[3] = 77;
+              session_key[3] = written[15:0];
+              next_sn[3] = written[27:16];
             end else if ((value & 32'h8FFF_FFFF) != (prior & 32'h8FFF_FFFF)) begin
               fail($sformatf("SESSION[3] reads %h after a ring reset during its write", value));
             end
@@ -1841,14 +2147,19 @@ module murten_rob_tb;
         wait_drained();
       end
 
-      // DR-9: a core reset in idle, then a key configured before it
+      // DR-9: a core reset in idle, then every key configured before it
+      for (int s = 4; s < SESSIONS; s++) open_session(s, key_of(s), 12'(below(4096)));
       wait_drained();
       wait_steps(50);
       core_reset(10);
       wait_steps(10);
-      w = send(0, 1, next_sn[1]);
-      wait_drained();
-      expect_verdict(w, NO_SESSION, "key configured before a core reset in idle");
+      begin
+        link_word stale [$];
+        for (int s = 0; s < SESSIONS; s++) stale.push_back(send(s % 3, s, tracker.lead().head[s]));
+        stale.push_back(send_key(0, 16'h0000, 0));
+        wait_drained();
+        foreach (stale[i]) expect_verdict(stale[i], NO_SESSION, $sformatf("key %h after a core reset in idle", stale[i].key()));
+      end
 
       // DR-10: a short core reset in the middle of a ring write
       for (int offset = 0; offset < 14; offset++) begin
@@ -2025,6 +2336,28 @@ module murten_rob_tb;
       wait_drained();
       expect_verdict(w, LATE, "sn 0 after sn 32");
 
+      // MSG-2: the advance lands on a stored slot and runs on over it
+      for (int round = 0; round < 4; round++) begin
+        link_word stored;
+        link_word far;
+        h = tracker.lead().head[10];
+        stored = send(round % 3, 10, h + 12'd1);
+        wait_drained();
+        expect_held(stored, "sn 1 behind an empty head");
+        far = send((round + 1) % 3, 10, h + 12'd32, 0, round);
+        wait_drained();
+        expect_verdict(far, ACCEPT, "sn 32 with sn 1 stored");
+        words.delete();
+        words.push_back(stored);
+        expect_released(words, "sn 1 passed by the advance to sn 32");
+        expect_held(far, "sn 32 before sn 2 to 31");
+        if (tracker.lead().head[10] != h + 12'd2) fail("head did not run over the stored sn 1");
+        for (int sn = 2; sn < 32; sn++) words.push_back(send(sn % 3, 10, h + 12'(sn)));
+        words.push_back(far);
+        wait_drained();
+        expect_released(words, "sn 1 to 32 after the advance");
+      end
+
       // DR-15: same-row updates one and two operations apart
       for (int round = 0; round < 30; round++) begin
         int        s = 11 + round % 3;
@@ -2133,6 +2466,7 @@ module murten_rob_tb;
       rate_high_seen = 1;
       pin_core_rst_n = 0;
       pin_ring_rst_n = 0;
+      pin_test_mode = 0;
       pin_rel_tready = 1;
       pin_ring_valid = 0;
       pin_ring_data = 0;
@@ -2206,6 +2540,7 @@ module murten_rob_tb;
       @(pins_changed);
       core_rst_n = bench.pin_core_rst_n;
       ring_rst_n = bench.pin_ring_rst_n;
+      test_mode = bench.pin_test_mode;
     end
   end
 

@@ -474,66 +474,103 @@ package rob_model_pkg;
       return 1;
     endfunction
 
-    function bit match_exports(longint now, link_word flying [$]);
-      while (exports_matched < observed.exports.size()) begin
-        seen_export_t    seen = observed.exports[exports_matched];
-        export_request_t request;
-        int              found = -1;
-        foreach (export_requests[i])
-          if (export_requests[i].session == seen.session) begin
-            found = i;
-            break;
-          end
-        if (found < 0) begin
-          if (now - seen.start > 96) begin
-            complaint = $sformatf("export of session %0d at edge %0d was not requested", seen.session, seen.start);
-            return 0;
-          end
-          return 1;
+    // matches the next export seen at the port with the oldest request of its
+    // session and returns 0 on a mismatch, 1 while nothing more can be matched
+    // and 2 once it has matched
+    function int match_export(longint now, link_word flying [$]);
+      seen_export_t    seen;
+      export_request_t request;
+      int              found = -1;
+      if (exports_matched >= observed.exports.size()) return 1;
+      seen = observed.exports[exports_matched];
+      foreach (export_requests[i])
+        if (export_requests[i].session == seen.session) begin
+          found = i;
+          break;
         end
-        for (int i = 0; i < found; i++)
-          if (!export_requests[i].optional) begin
-            complaint = $sformatf("export of session %0d at edge %0d came ahead of the request for session %0d",
-                                  seen.session, seen.start, export_requests[i].session);
-            return 0;
-          end
-        request = export_requests[found];
-        foreach (flying[i]) begin
-          if (flying[i].answered || lookup(flying[i].key()) != seen.session) continue;
-          if (flying[i].bar() || distance(flying[i].sn(), window_start[seen.session]) >= 1024) request.moved = 1;
-          if (distance(flying[i].sn(), request.ssn) < 1024) request.later[distance(flying[i].sn(), request.ssn)] = 1;
-        end
-        if (seen.ssn != request.ssn) begin
-          complaint = $sformatf("export of session %0d at edge %0d gives window start %0d, expected %0d",
-                                seen.session, seen.start, seen.ssn, request.ssn);
+      if (found < 0) begin
+        if (now - seen.start > 96) begin
+          complaint = $sformatf("export of session %0d at edge %0d was not requested", seen.session, seen.start);
           return 0;
         end
-        for (int k = 0; k < 16; k++) begin
-          bit [63:0] shown = seen.rows[k];
-          bit [63:0] unexpected = shown & ~request.snapshot[64 * k +: 64] & ~request.later[64 * k +: 64];
-          bit [63:0] missing = ~shown & request.snapshot[64 * k +: 64];
-          if (unexpected != 0) begin
-            int i = $countones((unexpected & -unexpected) - 64'd1);
-            complaint = $sformatf("export of session %0d at edge %0d: beat %0d bit %0d (sn %0d) is set but not received",
-                                  seen.session, seen.start, k, i, 12'(request.ssn + 12'(64 * k + i)));
-            return 0;
-          end
-          if (missing != 0 && !request.moved) begin
-            int i = $countones((missing & -missing) - 64'd1);
-            complaint = $sformatf("export of session %0d at edge %0d: beat %0d bit %0d (sn %0d) is clear but received",
-                                  seen.session, seen.start, k, i, 12'(request.ssn + 12'(64 * k + i)));
-            return 0;
-          end
-        end
-        export_requests.delete(found);
-        for (int i = found - 1; i >= 0; i--) export_requests.delete(i);
-        for (int i = export_requests.size() - 1; i >= 0; i--)
-          if (export_requests[i].session == seen.session && export_requests[i].optional &&
-              export_requests[i].requested + 16 < seen.start)
-            export_requests.delete(i);
-        exports_matched++;
+        return 1;
       end
-      return 1;
+      for (int i = 0; i < found; i++)
+        if (!export_requests[i].optional) begin
+          complaint = $sformatf("export of session %0d at edge %0d came ahead of the request for session %0d",
+                                seen.session, seen.start, export_requests[i].session);
+          return 0;
+        end
+      request = export_requests[found];
+      foreach (flying[i]) begin
+        if (flying[i].answered || lookup(flying[i].key()) != seen.session) continue;
+        if (flying[i].bar() || distance(flying[i].sn(), window_start[seen.session]) >= 1024) request.moved = 1;
+        if (distance(flying[i].sn(), request.ssn) < 1024) request.later[distance(flying[i].sn(), request.ssn)] = 1;
+      end
+      if (seen.ssn != request.ssn) begin
+        complaint = $sformatf("export of session %0d at edge %0d gives window start %0d, expected %0d",
+                              seen.session, seen.start, seen.ssn, request.ssn);
+        return 0;
+      end
+      for (int k = 0; k < 16; k++) begin
+        bit [63:0] shown = seen.rows[k];
+        bit [63:0] unexpected = shown & ~request.snapshot[64 * k +: 64] & ~request.later[64 * k +: 64];
+        bit [63:0] missing = ~shown & request.snapshot[64 * k +: 64];
+        if (unexpected != 0) begin
+          int i = $countones((unexpected & -unexpected) - 64'd1);
+          complaint = $sformatf("export of session %0d at edge %0d: beat %0d bit %0d (sn %0d) is set but not received",
+                                seen.session, seen.start, k, i, 12'(request.ssn + 12'(64 * k + i)));
+          return 0;
+        end
+        if (missing != 0 && !request.moved) begin
+          int i = $countones((missing & -missing) - 64'd1);
+          complaint = $sformatf("export of session %0d at edge %0d: beat %0d bit %0d (sn %0d) is clear but received",
+                                seen.session, seen.start, k, i, 12'(request.ssn + 12'(64 * k + i)));
+          return 0;
+        end
+      end
+      // optional requests of other sessions ahead of it were merged, because
+      // exports of different sessions go out in the order requested
+      export_requests.delete(found);
+      for (int i = found - 1; i >= 0; i--) export_requests.delete(i);
+      exports_matched++;
+      return 2;
+    endfunction
+
+    // An export reads all 16 rows before its first beat, so it was taken from
+    // the queue at least 16 edges before that beat. A later request of the
+    // session transferred after that point was not merged and needs an export
+    // of its own. One transferred earlier may have been merged or not. Those
+    // undecided requests are in transfer order, and the first one that was
+    // not merged starts the next export, into which the rest may still merge.
+    function int merge_choices(int s, longint start);
+      int count = 0;
+      foreach (export_requests[i])
+        if (export_requests[i].session == s && export_requests[i].optional && export_requests[i].requested + 16 < start)
+          count++;
+      return count;
+    endfunction
+
+    function void resolve_merge(int s, longint start, int merged);
+      int undecided = 0;
+      for (int i = 0; i < export_requests.size(); i++) begin
+        if (export_requests[i].session != s) continue;
+        if (!export_requests[i].optional || export_requests[i].requested + 16 >= start) begin
+          if (undecided >= 0) export_requests[i].optional = 0;
+          undecided = -1;
+          continue;
+        end
+        if (undecided < 0) continue;
+        if (undecided < merged) begin
+          export_requests.delete(i);
+          i--;
+        end else if (undecided == merged) begin
+          export_requests[i].optional = 0;
+          undecided = -1;
+          continue;
+        end
+        undecided++;
+      end
     endfunction
 
     function bit settled();
@@ -710,14 +747,33 @@ package rob_model_pkg;
       string    why = "";
       if (failed) return;
       foreach (hypotheses[h]) begin
-        bit patient [SESSIONS];
+        bit       patient [SESSIONS];
+        rob_model open [$];
         for (int s = 0; s < SESSIONS; s++)
           patient[s] = (hole_timeout > 0 && hypotheses[h].hole_open[s]) ||
                        (write_pending && !hypotheses[h].applied(write_id) && s == write_session);
-        if (hypotheses[h].match_releases(now, 64, patient) && hypotheses[h].match_exports(now, flying))
-          survivors.push_back(hypotheses[h]);
-        else if (why == "")
-          why = hypotheses[h].complaint;
+        if (!hypotheses[h].match_releases(now, 64, patient)) begin
+          if (why == "") why = hypotheses[h].complaint;
+          continue;
+        end
+        open.push_back(hypotheses[h]);
+        while (open.size() > 0) begin
+          rob_model model = open.pop_front();
+          int       result = model.match_export(now, flying);
+          if (result == 0) begin
+            if (why == "") why = model.complaint;
+          end else if (result == 1) begin
+            survivors.push_back(model);
+          end else begin
+            seen_export_t seen = observed.exports[model.exports_matched - 1];
+            int           choices = model.merge_choices(seen.session, seen.start);
+            for (int k = 0; k <= choices; k++) begin
+              rob_model way = k == choices ? model : model.clone();
+              way.resolve_merge(seen.session, seen.start, k);
+              open.push_back(way);
+            end
+          end
+        end
       end
       keep(survivors, why);
     endfunction
