@@ -5,7 +5,7 @@ FLOW_THREADS ?= 4
 SIGNOFF ?= signoff
 CONFIG := signoff/murten_rob.toml
 
-.PHONY: all ci bench bench-signoff sessions model signoff early check-floorplan
+.PHONY: all ci bench bench-signoff sessions model signoff signoff-run signoff-checks early check-floorplan
 
 all: bench
 
@@ -17,7 +17,7 @@ bench:
 	tb/run.sh
 
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 sessions:
 	tb/sessions.sh 24
@@ -28,3 +28,24 @@ early: build/flow/3_1_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_place_gp.odb --out build/signoff/early
 
 ci: bench-signoff sessions flow-ci early check-floorplan check-floorplan-selftest
+
+# Full sign-off from the sources: the layout to GDS with its ECO, the
+# command, then the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_CHECKS = check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck
+
+signoff-run: flow-backend
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+
+signoff-checks: flow-backend
+	@failed=; for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check FLOW_THREADS=$(FLOW_THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff: flow-backend
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run FLOW_THREADS=$(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks FLOW_THREADS=$(FLOW_THREADS) || status=1; \
+	exit $$status

@@ -16,18 +16,24 @@ BACKEND_GDS = $(foreach tag,L R SL,$(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(tag)
 # Neither SRAM has a layout in the kit, so both stay empty cells in the GDS.
 GDS_ALLOW_EMPTY ?= fake.*
 
-BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/slack_report.tcl \
+BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/backend.tcl \
 	$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 
 .PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-backend views \
-	check-clock check-slvt check-utilization layout-image
+	check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck layout-image
 
 # clock tree
 $(FLOW_OUT)/cts.sha: $(FLOW_OUT)/3_place.odb flow-force
 	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/scripts/cts.tcl)
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.sha
-	$(call flow_run,4_cts,$(FLOW_OPENROAD) flow/scripts/cts.tcl)
+$(FLOW_OUT)/4_1_tree.odb: $(FLOW_OUT)/cts.sha
+	$(call flow_run,4_1_tree,$(FLOW_OPENROAD) flow/scripts/cts.tcl)
+
+$(FLOW_OUT)/cts_repair.sha: $(FLOW_OUT)/4_1_tree.odb flow-force
+	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/scripts/cts_repair.tcl)
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts_repair.sha
+	$(call flow_run,4_cts,$(FLOW_OPENROAD) flow/scripts/cts_repair.tcl)
 
 flow-cts: $(FLOW_OUT)/4_cts.odb
 
@@ -101,7 +107,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_OUT)/$(VIEW_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEW_DB) flow/scripts/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEW_DB) flow/scripts/views.tcl flow/scripts/backend.tcl
 	@mkdir -p $(@D)
 	$(call flow_run,views_abstract,env VIEW_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS_DIR) $(FLOW_OPENROAD) flow/scripts/views.tcl)
 
@@ -112,7 +118,7 @@ $(VIEWS_DIR)/model/$(DESIGN_NAME)_high.sdc: constraints/murten_rob_high.sdc cons
 	cp constraints/murten_rob_high.sdc $@
 	sed '/set_driving_cell/d' constraints/common.tcl > $(@D)/common.tcl
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_DB) flow/scripts/views.tcl \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_DB) flow/scripts/views.tcl flow/scripts/backend.tcl \
 	$(VIEWS_DIR)/model/$(DESIGN_NAME)_high.sdc
 	$(call flow_run,views_$*,env VIEW_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
 		VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN_NAME)_high.sdc $(FLOW_OPENROAD) flow/scripts/views.tcl)
@@ -128,7 +134,7 @@ $(VIEWS_DIR)/common.tcl: constraints/common.tcl
 views: $(VIEW_FILES)
 
 # project checks, each prints its figure and fails on a miss
-REPORT_DB ?= $(FLOW_OUT)/6_final.odb
+REPORT_DB ?= $(FLOW_OUT)/$(VIEW_STAGE).odb
 
 check-clock: $(REPORT_DB)
 	REPORT_DB=$(REPORT_DB) $(FLOW_ENV) openroad -no_init -no_splash -exit scripts/clock_report.tcl
@@ -139,3 +145,21 @@ check-slvt: $(REPORT_DB)
 check-utilization: $(REPORT_DB) $(FLOW_OUT)/2_2_floorplan.odb
 	FLOORPLAN_DB=$(FLOW_OUT)/2_2_floorplan.odb REPORT_DB=$(REPORT_DB) \
 		openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+# A routed database is read with its own SPEF, an unrouted one with
+# placement estimates.
+REPORT_SPEF ?= $(wildcard $(basename $(REPORT_DB)).spef)
+
+check-power: $(REPORT_DB)
+	tb/power/activity.sh
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(FLOW_ENV) \
+		openroad -no_init -no_splash -exit -threads 1 scripts/power_ratio.tcl
+
+check-scan: $(REPORT_DB)
+	SCAN_DB=$(REPORT_DB) tb/scan_shift.sh
+
+check-switching:
+	tb/switch.sh
+
+check-xcheck:
+	tb/xcheck.sh

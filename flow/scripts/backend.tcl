@@ -1,5 +1,5 @@
 # Appends setup and hold WNS, TNS and violating endpoints at each corner to
-# a report, with the slew, capacitance and fanout violations, and prints them.
+# a report, with the slew and capacitance violations, and prints them.
 proc report_slack {stage report} {
   set lines {}
   foreach {check scene} {max slow max fast min slow min fast} {
@@ -21,10 +21,25 @@ proc report_slack {stage report} {
     lappend lines [format "%-10s %-5s %-4s WNS %8s ps  TNS %10.1f ps  violating endpoints %d" \
       $stage [expr {$check eq "max" ? "setup" : "hold"}] $scene $worst $total $count]
   }
-  lappend lines [format "%-10s slew violations %d, capacitance %d, fanout %d" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  # Neither the constraints nor the kit set a fanout limit, and the fanout
+  # check crashes after global routing, so it is not counted.
+  lappend lines [format "%-10s slew violations %d, capacitance violations %d" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set channel [open $report a]
   puts $channel [join $lines "\n"]
   close $channel
   puts [join $lines "\n"]
+}
+
+# Masters that carry no logic, left out of the netlists.
+proc physical_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
 }

@@ -5,7 +5,7 @@ source $flow_dir/settings/cts.tcl
 set input_db $output_dir/3_place.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
-source $flow_dir/scripts/slack_report.tcl
+source $flow_dir/scripts/backend.tcl
 
 set db [ord::get_db]
 set tech [$db getTech]
@@ -199,9 +199,9 @@ foreach inst $clock_cells {
 }
 
 # branch trunks
-# Each branch runs from the south edge to the middle of its loads. The tree
-# builder leaves the wire to its tree's root unbuffered, so repeaters are
-# placed along it first, and the builder starts from the last of them.
+# Each branch runs from the south edge to the middle of its loads, where the
+# tree builder puts its root. The builder leaves that wire unbuffered, so
+# repeaters are placed along it first.
 proc build_trunk {net} {
   global block db trunk_buffer trunk_segment
   set driver [$net getFirstOutput]
@@ -216,7 +216,7 @@ proc build_trunk {net} {
   }
   set to_x [expr {$x / [llength $loads]}]
   set to_y [expr {$y / [llength $loads]}]
-  set count [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double([dbu $trunk_segment])))}]
+  set count [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double([dbu $trunk_segment]))) - 1}]
   set name [$net getName]
   for {set i 1} {$i <= $count} {incr i} {
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] trunk_${i}_$name]
@@ -230,7 +230,8 @@ proc build_trunk {net} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next
-    $buffer setLocation [expr {$from_x + ($to_x - $from_x) * $i / $count}] [expr {$from_y + ($to_y - $from_y) * $i / $count}]
+    $buffer setLocation [expr {$from_x + ($to_x - $from_x) * $i / ($count + 1)}] \
+      [expr {$from_y + ($to_y - $from_y) * $i / ($count + 1)}]
     $buffer setPlacementStatus PLACED
     set net $next
   }
@@ -381,7 +382,6 @@ dict for {net entry} $tree {
 }
 puts "trunk nets under $trunk_rule: $trunk_nets"
 
-if {[info exists ::env(CTS_DEBUG_STOP)]} { write_db $output_dir/4_cts_raw.odb; exit }
 # constraints with the tree
 # Clock nets get no wire parasitics while their clocks are ideal, so the
 # estimate is made again once the constraints propagate them.
@@ -433,11 +433,10 @@ proc latency_range {tree latencies net} {
   return $values
 }
 
-# Puts a chain of buffers between a net's driver and all its loads.
-proc insert_delay {net count} {
+# Puts a chain of buffers between a net's driver and some of its loads.
+proc insert_delay {net loads count} {
   global block db delay_buffer delay_index
   lassign [[$net getFirstOutput] getAvgXY] ok x y
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set input $net
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clock_delay_$delay_index]
@@ -454,6 +453,15 @@ proc insert_delay {net count} {
     $iterm disconnect
     $iterm connect $input
   }
+}
+
+# Number of delay steps that lifts a group from low towards the window
+# without taking its latest sink past the top.
+proc delay_count {low high bottom top step} {
+  if {$low >= $bottom} {
+    return 0
+  }
+  return [expr {max(0, min(int(($top - $high) / $step), int(ceil(($bottom - $low) / $step))))}]
 }
 
 proc balance_latencies {root window step passes} {
@@ -475,13 +483,25 @@ proc balance_latencies {root window step passes} {
       if {$low eq {}} {
         continue
       }
-      set count [expr {min(int(($latest - $high) / $step), int(ceil(($bottom - $low) / $step)))}]
-      if {$low < $bottom && $count > 0} {
-        insert_delay $net $count
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set count [delay_count $low $high $bottom $latest $step]
+      if {$count} {
+        insert_delay $net $loads $count
         incr chains
-      } else {
-        lappend pending {*}[lindex [dict get $tree $net] 1]
+        continue
       }
+      # Registers beside clock gates on one net are lifted on their own.
+      set children [lindex [dict get $tree $net] 1]
+      if {$children ne {} && [dict exists $latencies $net]} {
+        set values [dict get $latencies $net]
+        set count [delay_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $bottom $latest $step]
+        if {$count} {
+          set sinks [lmap iterm $loads {expr {[[$iterm getInst] findITerm Y] eq "NULL" && [[$iterm getInst] findITerm GCLK] eq "NULL" ? $iterm : [continue]}}]
+          insert_delay $net $sinks $count
+          incr chains
+        }
+      }
+      lappend pending {*}$children
     }
     if {!$chains} {
       break
@@ -489,32 +509,45 @@ proc balance_latencies {root window step passes} {
     detailed_placement -max_displacement $cts_max_displacement
     estimate_parasitics -placement
   }
+  array unset memo
+  lassign [latency_range [clock_subtree $root] [sink_latencies] $root] earliest latest
+  puts [format "balanced: sinks from %.1f to %.1f ps" $earliest $latest]
 }
 
 set delay_index 0
-balance_latencies $core_clock_net $latency_window $delay_step 4
-report_clock_latency -clocks core_clk -scenes slow
+balance_latencies $core_clock_net $latency_window $delay_step 8
 
-# timing repair
-set_dont_use $repair_dont_use
-unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_tns_end_percent -verbose
-repair_timing -hold -hold_margin $cts_hold_margin -verbose
+# ring tree
+# In test mode scan_clk reaches the ring node and the core through separate
+# muxes, and the ring node's registers feed the core's and back. The ring
+# tree is lifted to the middle of the core's window, so that those paths see
+# no more skew than the core tree's own.
+proc arrival_range {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set core_values [concat {*}[dict values [sink_latencies]]]
+set core_middle [expr {([tcl::mathfunc::min {*}$core_values] + [tcl::mathfunc::max {*}$core_values]) / 2}]
+set ring_or [odb_inst [get_cells $clock_control.u_ring_test_mux.u_or]]
+set ring_clock_net [[$ring_or findITerm Y] getNet]
+set ring_pins [all_registers -clock_pins -clock ring_clk]
+lassign [arrival_range $ring_pins] ring_low ring_high
+set ring_steps [expr {max(0, round(($core_middle - ($ring_low + $ring_high) / 2) / $delay_step))}]
+if {$ring_steps} {
+  set loads [lmap iterm [$ring_clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  insert_delay $ring_clock_net $loads $ring_steps
+  detailed_placement -max_displacement $cts_max_displacement
+  estimate_parasitics -placement
+}
+puts [format "ring tree: sinks from %.1f to %.1f ps, then %s ps after %d delay buffers, core middle %.1f ps" \
+  $ring_low $ring_high [arrival_range $ring_pins] $ring_steps $core_middle]
+
 detailed_placement -max_displacement $cts_max_displacement
-optimize_mirroring
 global_connect
-check_placement -verbose -report_file_name $output_dir/reports/4_cts_legality.rpt
 estimate_parasitics -placement
-
-# reports
-set report $output_dir/reports/4_cts.rpt
+set report $output_dir/reports/4_1_tree.rpt
 file delete $report
-report_slack cts $report
-sta::redirect_file_append_begin $report
-report_clock_latency -clocks core_clk -scenes slow
-sta::redirect_file_end
-report_design_area >> $report
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
+report_slack tree $report
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded >> $report
 
-write_db $output_dir/4_cts.odb
+write_db $output_dir/4_1_tree.odb

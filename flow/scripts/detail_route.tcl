@@ -7,11 +7,13 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
 
+# M1 serves the cells' pins only, as in the global routes.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+file delete {*}[glob -nocomplain $output_dir/reports/5_2_route_drc.rpt*]
 detailed_route \
   -output_drc $output_dir/reports/5_2_route_drc.rpt \
   -output_maze $output_dir/reports/5_2_route_maze.log \
-  -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer \
   -droute_end_iter $route_end_iteration \
   -or_seed $seed \
   -drc_report_iter_step 8 \

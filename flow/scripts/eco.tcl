@@ -8,7 +8,7 @@ source $flow_dir/settings/eco.tcl
 set input_db $output_dir/6_final.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
-source $flow_dir/scripts/slack_report.tcl
+source $flow_dir/scripts/backend.tcl
 set block [ord::get_db_block]
 
 # timing of the routed database
@@ -87,16 +87,18 @@ global_route -end_incremental -congestion_report_file $output_dir/reports/7_eco_
 puts "nets routed again: [dict size $dirty]"
 
 if {[dict size $dirty]} {
+  file delete {*}[glob -nocomplain $output_dir/reports/7_eco_drc.rpt*]
   detailed_route \
     -output_drc $output_dir/reports/7_eco_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer \
     -droute_end_iter $route_end_iteration \
     -or_seed $seed \
     -verbose 1
-  set channel [open $output_dir/reports/7_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+  set violations 0
+  if {[file exists $output_dir/reports/7_eco_drc.rpt]} {
+    set channel [open $output_dir/reports/7_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
   puts "router violations after the eco: $violations"
   if {$violations} {
     write_db $output_dir/7_eco_failed.odb
@@ -114,15 +116,7 @@ check_placement -verbose -report_file_name $output_dir/reports/7_eco_legality.rp
 global_connect
 write_db $output_dir/7_eco.odb
 write_def $output_dir/7_eco.def
-set physical_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_masters $output_dir/7_eco.v
+write_verilog -remove_cells [physical_masters] $output_dir/7_eco.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
@@ -133,6 +127,6 @@ foreach corner {slow fast} {
 
 # reports
 report_slack eco $report
-report_design_area >> $report
+report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 >> $report

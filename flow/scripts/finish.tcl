@@ -5,7 +5,7 @@ source $flow_dir/settings/finish.tcl
 set input_db $output_dir/5_2_route.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
-source $flow_dir/scripts/slack_report.tcl
+source $flow_dir/scripts/backend.tcl
 set block [ord::get_db_block]
 
 # fill and supplies
@@ -17,15 +17,7 @@ global_connect
 # router's patches.
 write_db $output_dir/6_final.odb
 write_def $output_dir/6_final.def
-set physical_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_masters $output_dir/6_final.v
+write_verilog -remove_cells [physical_masters] $output_dir/6_final.v
 
 # parasitics
 define_process_corner -ext_model_index 0 X
@@ -41,7 +33,7 @@ read_constraints $sdc_file
 set report $output_dir/reports/6_final.rpt
 file delete $report
 report_slack final $report
-report_design_area >> $report
+report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
 report_checks -path_delay min -scenes slow -group_path_count 5 >> $report

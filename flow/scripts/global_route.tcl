@@ -6,7 +6,7 @@ source $flow_dir/settings/route.tcl
 set input_db $output_dir/4_cts.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
-source $flow_dir/scripts/slack_report.tcl
+source $flow_dir/scripts/backend.tcl
 
 # constraints with the tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -22,7 +22,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-pin_access
 global_route \
   -congestion_iterations $congestion_iterations \
   -congestion_report_file $output_dir/reports/5_1_congestion.rpt \
@@ -62,7 +61,7 @@ puts "nets breaking the antenna rules after global route: $antenna_nets"
 # reports
 estimate_parasitics -global_routing
 report_slack grt $report
-report_design_area >> $report
+report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
 

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings/common.tcl
 source $flow_dir/settings/finish.tcl
+source $flow_dir/scripts/backend.tcl
 
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
@@ -9,15 +10,7 @@ file mkdir $views_dir
 if {![info exists ::env(VIEW_CORNER)]} {
   read_db $::env(VIEW_DB)
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  set physical_masters {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-        lappend physical_masters [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical_masters $views_dir/$design.v
+  write_verilog -remove_cells [physical_masters] $views_dir/$design.v
   exit
 }
 

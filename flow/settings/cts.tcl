@@ -16,21 +16,23 @@ set fine_gate_master ICGx2_ASAP7_75t_$clock_tag
 
 # tree
 set clock_wire_layer M5
-set trunk_buffer BUFx24_ASAP7_75t_$clock_tag
-set trunk_segment 120.0
+set trunk_buffer BUFx16f_ASAP7_75t_$clock_tag
+set trunk_segment 60.0
 set root_buffer BUFx12f_ASAP7_75t_$clock_tag
 set clock_buffers [list BUFx4_ASAP7_75t_$clock_tag BUFx8_ASAP7_75t_$clock_tag BUFx12f_ASAP7_75t_$clock_tag]
 
 # latency balance
 set latency_window 60.0
 set delay_buffer BUFx12f_ASAP7_75t_$clock_tag
-set delay_step 20.0
+set delay_step 16.0
 
-# Nets above this many sinks form the trunk.
+# Nets above this many sinks form the trunk. They get twice the spacing at
+# the layer's own width, because wires of twice the width left RECTONLY
+# markers at their vias that the detailed router could not clear.
 set trunk_min_sinks 1000
 set trunk_rule clock_trunk
 set trunk_layers {M4 M5 M6 M7}
-set trunk_width_factor 2
+set trunk_width_factor 1
 set trunk_spacing_factor 2
 
 # repair after the tree
@@ -38,5 +40,7 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 0.0
 set cts_hold_margin 8.0
+# Hold repair that stops gaining leaves the rest to global route and the ECO.
+set cts_hold_iterations 1500
 set cts_tns_end_percent 100
 set cts_max_displacement 20
