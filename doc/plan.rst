@@ -958,3 +958,28 @@ open and close, and resets. The pipeline model runs the arbiter, P1, P2, lap
 tags, pending clears, slot bits, the command and write queues and the export
 reads cycle by cycle, with the bypasses, queues and stalls of the table under
 Pipeline and no others.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1b87053, whose only RTL change set SCAN_CHAINS to
+56. The outline is fixed from the synthesis and floorplan of that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - die
+     - 197.640 x 131.760 um, 26,041 um2
+   * - core
+     - 194.400 x 129.600 um, 25,194 um2
+   * - utilization at floorplan
+     - 53.83% (standard cells, taps and the six SRAMs over the core)
+
+The floorplan settings hold this core size, so that a later synthesis does not
+move the outline. After the freeze an RTL change needs a reason from a report,
+a review or a failing test, and its commit names it. The testbench reaches
+98.1% of the RTL's lines and 97.5% of its branches with no exclusion, and the
+coverage check runs in CI.

@@ -30,7 +30,7 @@ $(FLOW_OUT)/4_1_tree.odb: $(FLOW_OUT)/cts.sha
 	$(call flow_run,4_1_tree,$(FLOW_OPENROAD) flow/scripts/cts.tcl)
 
 $(FLOW_OUT)/cts_repair.sha: $(FLOW_OUT)/4_1_tree.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/scripts/cts_repair.tcl)
+	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/scripts/hold_fix.tcl flow/scripts/cts_repair.tcl)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts_repair.sha
 	$(call flow_run,4_cts,$(FLOW_OPENROAD) flow/scripts/cts_repair.tcl)
@@ -39,7 +39,8 @@ flow-cts: $(FLOW_OUT)/4_cts.odb
 
 # global route
 $(FLOW_OUT)/global_route.sha: $(FLOW_OUT)/4_cts.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/scripts/global_route.tcl)
+	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/scripts/hold_fix.tcl \
+		flow/scripts/global_route.tcl)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.sha
 	$(call flow_run,5_1_grt,$(FLOW_OPENROAD) flow/scripts/global_route.tcl)
@@ -66,7 +67,7 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT
 # timing ECO on the routed database
 $(FLOW_OUT)/eco.sha: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef flow-force
 	$(call flow_hash,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl \
-		flow/settings/eco.tcl flow/scripts/eco.tcl)
+		flow/settings/eco.tcl flow/scripts/hold_fix.tcl flow/scripts/eco.tcl)
 
 $(FLOW_OUT)/7_eco.odb $(FLOW_OUT)/7_eco.def $(FLOW_OUT)/7_eco.v $(FLOW_OUT)/7_eco.spef &: $(FLOW_OUT)/eco.sha
 	$(call flow_run,7_eco,env FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \

@@ -6,6 +6,7 @@ set input_db $output_dir/4_1_tree.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/hold_fix.tcl
 
 # constraints with the tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,7 +19,17 @@ estimate_parasitics -placement
 set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_tns_end_percent -verbose
-repair_timing -hold -hold_margin $cts_hold_margin -max_iterations $cts_hold_iterations -verbose
+set hold_cells_inserted [bulk_hold_fix $cts_hold_margin $bulk_hold_rounds $cts_max_displacement cts_hold]
+puts "hold delay cells: $hold_cells_inserted"
+
+# The mux, root gates and their enable drivers stand firm beside the clock
+# pins, but repair may have upsized one into its neighbour, so the legalizer
+# may move them now.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement -max_displacement $cts_max_displacement
 optimize_mirroring
 global_connect

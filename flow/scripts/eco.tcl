@@ -9,6 +9,7 @@ set input_db $output_dir/6_final.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/hold_fix.tcl
 set block [ord::get_db_block]
 
 # timing of the routed database
@@ -34,21 +35,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-
-# repair_timing can leave a few hold endpoints, which get a delay cell each
-set hold_pins $eco_hold_pins
-foreach path_end [find_timing_paths -path_delay min -scenes {slow fast} -slack_max 0 \
-  -group_path_count 1000 -endpoint_path_count 1] {
-  lappend hold_pins [get_full_name [get_property $path_end endpoint]]
-}
-set index 0
-foreach name [lsort -unique $hold_pins] {
-  insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $name] \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
-  incr index
-}
-puts "delay cells before named pins: $index"
+set hold_cells_inserted [bulk_hold_fix $eco_hold_margin 1 $eco_max_displacement eco_hold 0]
+puts "hold delay cells: $hold_cells_inserted"
 
 # Unchanged cells are locked while the new and resized ones are legalised.
 set changed {}

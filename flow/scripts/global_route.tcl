@@ -7,6 +7,7 @@ set input_db $output_dir/4_cts.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/hold_fix.tcl
 
 # constraints with the tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -42,10 +43,15 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
   estimate_parasitics -global_routing
 
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_tns_end_percent -verbose
-  repair_timing -hold -hold_margin $grt_hold_margin -verbose
   global_route -start_incremental
   detailed_placement -max_displacement $grt_max_displacement
   global_route -end_incremental -congestion_report_file $output_dir/reports/5_1_congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+
+  global_route -start_incremental
+  set hold_cells_inserted [bulk_hold_fix $grt_hold_margin $bulk_hold_rounds $grt_max_displacement grt_hold]
+  puts "hold delay cells: $hold_cells_inserted"
+  global_route -end_incremental -congestion_report_file $output_dir/reports/5_1_congestion_hold.rpt
   estimate_parasitics -global_routing
 }
 

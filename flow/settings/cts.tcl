@@ -40,7 +40,12 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 0.0
 set cts_hold_margin 8.0
-# Hold repair that stops gaining leaves the rest to global route and the ECO.
-set cts_hold_iterations 1500
+# hold repair by delay cells: the cell for a miss down to each limit in ps,
+# and the setup slack that each needs at the pin
+set bulk_hold_rounds 5
+set bulk_hold_steps [list -15 HB1xp67_ASAP7_75t_$primary_tag -35 HB2xp67_ASAP7_75t_$primary_tag \
+  -60 HB3xp67_ASAP7_75t_$primary_tag -1000 HB4xp67_ASAP7_75t_$primary_tag]
+set bulk_hold_setup_room [dict create HB1xp67_ASAP7_75t_$primary_tag 60.0 HB2xp67_ASAP7_75t_$primary_tag 90.0 \
+  HB3xp67_ASAP7_75t_$primary_tag 120.0 HB4xp67_ASAP7_75t_$primary_tag 150.0]
 set cts_tns_end_percent 100
 set cts_max_displacement 20

@@ -2,8 +2,9 @@ set utilization 0.54
 set aspect_ratio 1.5
 set core_margin 1.08
 
-# Empty until RTL freeze, when the outline is fixed to the sized one.
-set core_size {}
+# The outline sized at 54% from the frozen netlist, fixed at RTL freeze.
+# Empty, it is sized again from the netlist.
+set core_size {194.400 129.600}
 
 # Macro row along the north edge, scoreboard banks then descriptor banks.
 # Neighbours pair up across a pin channel, so the count must be even.
