@@ -31,3 +31,39 @@ Runs
      - 0 (trial route)
      - not run
      - 12,193 with macros
+   * - r03 scan
+     - 1b87053
+     - detailed placement, 56 chains stitched
+     - +13.5 (high, SS, ideal clocks)
+     - 0
+     - +5.1 (FF)
+     - 0 (trial route)
+     - not run
+     - 12,193 with macros, before the tree
+   * - r13 clock tree, first two runs
+     - 1b87053, 8faf248
+     - clock tree; repair stopped by hand after 100 and 60 minutes
+     - not reached
+     - not reached
+     - -89.7 and -40.7 (stuck endpoints)
+     - not run
+     - not run
+     - not reported
+   * - r13 clock tree
+     - fc98444
+     - clock tree with setup and bulk hold repair
+     - +4.3 (SS, flow constraints, placement estimates)
+     - 0
+     - -12.3 (FF, 1 endpoint)
+     - not run
+     - not run
+     - 14,786 with macros (59% of the core)
+   * - r14 global route
+     - fc98444
+     - global route with repair
+     - +0.3 (SS, global-route parasitics)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - not run
+     - 14,793 with macros
