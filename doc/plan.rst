@@ -758,7 +758,16 @@ The paper's argument that a symmetric top tree keeps skew nearly constant
 across corners (same section) matters here because one tree must meet skew at
 SS and hold at FF in both modes. The macros along one edge with pins facing the
 logic follow the same paper (section 4.1). Whether the tap grid is used is
-decided from the first clock tree run and recorded in runs/.
+decided from the first clock tree run and recorded in runs/. The branch trees
+below the root gates met the budget without it, so it was not built.
+
+The ring node's registers have a tree of their own behind the ring test mux.
+In mode high and low it is asynchronous to core_clk and its latency is free.
+In test mode both trees run on scan_clk and the ring node's registers feed
+the core's synchronizers and configuration registers directly, so the ring
+tree is delayed at its root to the middle of the core's latency window. The
+scan flops' D pins keep a hold check with scan_en at 1, so these paths must
+meet hold in mode shift as well.
 
 Sizes and timing budgets
 ------------------------
