@@ -59,7 +59,7 @@ flow-route: $(FLOW_OUT)/5_2_route.odb
 
 # fill, extraction and final reports
 $(FLOW_OUT)/finish.sha: $(FLOW_OUT)/5_2_route.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/finish.tcl flow/scripts/finish.tcl)
+	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/finish.tcl flow/scripts/net_names.tcl flow/scripts/finish.tcl)
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef &: $(FLOW_OUT)/finish.sha
 	$(call flow_run,6_final,$(FLOW_OPENROAD) flow/scripts/finish.tcl)
@@ -67,7 +67,7 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT
 # timing ECO on the routed database
 $(FLOW_OUT)/eco.sha: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef flow-force
 	$(call flow_hash,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl \
-		flow/settings/eco.tcl flow/scripts/hold_fix.tcl flow/scripts/eco.tcl)
+		flow/settings/eco.tcl flow/scripts/hold_fix.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl)
 
 $(FLOW_OUT)/7_eco.odb $(FLOW_OUT)/7_eco.def $(FLOW_OUT)/7_eco.v $(FLOW_OUT)/7_eco.spef &: $(FLOW_OUT)/eco.sha
 	$(call flow_run,7_eco,env FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \

@@ -9,6 +9,7 @@ set input_db $output_dir/6_final.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/net_names.tcl
 source $flow_dir/scripts/hold_fix.tcl
 set block [ord::get_db_block]
 
@@ -102,6 +103,7 @@ if {![design_is_routed]} {
 filler_placement $fill_cells
 check_placement -verbose -report_file_name $output_dir/reports/7_eco_legality.rpt
 global_connect
+rename_clashing_nets
 write_db $output_dir/7_eco.odb
 write_def $output_dir/7_eco.def
 write_verilog -remove_cells [physical_masters] $output_dir/7_eco.v

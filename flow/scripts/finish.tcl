@@ -6,6 +6,7 @@ set input_db $output_dir/5_2_route.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/net_names.tcl
 set block [ord::get_db_block]
 
 # fill and supplies
@@ -13,6 +14,7 @@ filler_placement $fill_cells
 check_placement -verbose -report_file_name $output_dir/reports/6_final_legality.rpt
 global_connect
 
+rename_clashing_nets
 # Database, DEF and netlist come before extraction, which drops the
 # router's patches.
 write_db $output_dir/6_final.odb
