@@ -25,9 +25,13 @@ clock tree and global routing at full size, with timing met in the flow's own
 constraints (setup +0.3 ps at SS, hold +0.7 ps at FF, no overflow, r14).
 Detailed routing is clean (no marker after seven passes), and the finish
 stage's database has setup +4.9 ps at SS and hold -1.9 ps at FF on 14
-endpoints in the flow's own timing (r15). The full `signoff run` in every mode has not been made yet. The
-table gives every target with the run and commit that measured it, and the
-figures are from commit fc98444 unless the row says otherwise.
+endpoints in the flow's own timing (r15). A `signoff run` on that routed
+database (r16) passed setup in every mode at every corner, LVS, equivalence,
+crossings and the bench, and failed hold in mode shift and by 1.9 ps at FF,
+the IR drop and the RTL comparison. It was still running drc, gatesim,
+mutants, clocks, sdc and the remaining checks at landing, so it is not yet a
+complete sign-off run. The table gives every target with the run and commit
+that measured it.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -35,16 +39,17 @@ figures are from commit fc98444 unless the row says otherwise.
 | verdict latency, uncontended | <= 8 cycles | within 8 in every run (assertion in every run) | bench, all runs | 4010d87 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | signoff --only mutants | 4010d87 |
 | coverage of lines and branches | >= 90% | 98.1% and 97.5%, no exclusion | signoff --only coverage | 4010d87 |
-| setup slack, mode high, SS | >= 0 | +13.5 ps placed, ideal clocks; +4.3 ps after the tree (flow constraints) | r03, r13 | 1b87053, fc98444 |
+| setup slack, every mode and corner, routed | >= 0 | pass in signoff (slack check) | r16 | 084ab6d |
+| setup slack, mode high, SS, flow | >= 0 | +13.5 ps placed, ideal clocks; +4.9 ps routed (OpenRCX) | r03, r15 | 1b87053, 084ab6d |
 | setup slack, mode low, SS | >= 0 | +823.9 ps placed, ideal clocks | r03 | 1b87053 |
 | setup slack, mode shift, SS | >= 0 | +379.4 ps placed, ideal clocks | r03 | 1b87053 |
-| hold slack, every mode, FF | >= 0 | +5.1 ps placed, ideal clocks; -12.3 ps on 1 endpoint after the tree | r03, r13 | 1b87053, fc98444 |
-| hold slack, every mode, SS | >= 0 | +19.8 ps placed, ideal clocks; +15.9 ps after the tree | r03, r13 | 1b87053, fc98444 |
+| hold slack, modes high and low, FF, routed | >= 0 | -1.9 ps on 7 scan inputs (open) | r16 | 084ab6d |
+| hold slack, mode shift, routed | >= 0 | -84.3 ps at SS, -55.2 ps at FF, from the scan_in ports (open) | r16 | 084ab6d |
 | insertion delay, each PLL pin to every sink | <= 420 ps | 410.9 ps (high), 410.0 ps (low), placement estimates | r13, check-clock | fc98444 |
 | clock skew, modes high and low | <= 80 ps | 60.8 ps, placement estimates | r13, check-clock | fc98444 |
 | idle standard-cell power / full load, mode high | <= 15% | 6.08% after the tree (22.0 mW full load, 1.34 mW idle, typical corner, placement estimates) | check-power on 4_cts.odb | fc98444 |
 | SLVT share of cells | <= 28% | 11.68% after the tree | check-slvt on 4_cts.odb | fc98444 |
-| static IR drop per rail | <= 2.5% | not yet run (needs the full sign-off run) | | |
+| static IR drop per rail | <= 2.5% | 4.21% VDD, 4.38% VSS at scoreboard bank 2 (open) | r16 | 084ab6d |
 | utilization at floorplan | 54% | 53.83% (58.69% after the tree and its hold cells) | check-utilization | fc98444 |
 | scan chain length | <= 300 flops | 286 (56 chains); shift simulation passes | r03, check-scan | 1b87053 |
 | shortest core_clk pulse in rate switches | >= 555 ps | 555 ps (the mac_clk low phase) | tb/switch.sh | 81cd238 |
@@ -60,14 +65,20 @@ mutants (29 of 30, and 16 of 20 in control logic) and coverage (98.1% of lines,
 session-count and scan shift simulations; the constraints of the three modes;
 the flow through global routing (scan stitching, the clock tree with its
 insertion and skew inside the limits, bulk hold repair, global route with
-no overflow) and the idle-power, SLVT and utilization checks; the CI checks
+no overflow) detailed routing with no marker, fill, extraction and the GDS of the
+finish stage, and the idle-power, SLVT and utilization checks; the CI checks
 (15 minutes on a clean clone at fc98444).
 
-Open: the ECO stage on the routed database and its GDS; the full `signoff run` in every mode at both corners, with
-its failures listed in signoff/pending (which is empty now, since only the
-checks run so far pass); the hand-off views (`make views`, built outside CI);
-the static IR drop. The figures after the tree rest on placement or
-global-route parasitics and on the SRAMs' typical-only models, so they are
+Open, as listed in signoff/pending: hold at FF in modes high and low (7 scan
+inputs, -1.9 ps) and in mode shift (the scan_in port paths, which the flow's
+constraints leave without a hold check); the IR drop; the RTL comparison of
+the routed netlist (193 registers of bitmap_export and bit 7 of the
+descriptor banks' address, with equivalence to the synthesized netlist
+passing). Not yet done: the ECO stage to its end (it was stopped to give the
+sign-off run the machine) and its GDS; a complete `signoff run`; the
+hand-off views (`make views`, built outside CI). The flow's figures after
+the tree rest on placement, global-route or OpenRCX parasitics, and every
+timing figure rests on the SRAMs' typical-only models, so they are
 estimates. Five mutants survive the bench (listed below), and the hold
 repair spends more delay cells than a repair at shared drivers would (8,825,
 about 5% of the core).
