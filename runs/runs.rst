@@ -67,3 +67,21 @@ Runs
      - 0
      - not run
      - 14,793 with macros
+   * - r15 detailed route and finish
+     - fc98444 (routing), 084ab6d (finish)
+     - fill, extraction and GDS
+     - +4.9 (SS, OpenRCX, flow constraints)
+     - 0
+     - -1.9 (FF, 14 endpoints)
+     - 0
+     - 0 router markers
+     - 14,793 with macros
+   * - r16 sign-off, partial
+     - 084ab6d
+     - signoff run on 6_final, stopped at landing
+     - setup passes in every mode and corner
+     - 0
+     - -84.3 (shift, SS), -1.9 (high and low, FF)
+     - 0
+     - drc not finished
+     - 14,793 with macros
