@@ -4,9 +4,9 @@ r16: first sign-off run on the routed block
 ``signoff run signoff/murten_rob.toml -D stage=6_final -j 7`` was started on
 the finish stage's database and GDS of r15 (commit 084ab6d, all three modes,
 slow, typical and fast corners). The ECO stage was stopped to give it the
-machine. When these figures were taken, about 25 minutes in, the run had
-finished the checks below, and drc, gatesim, mutants, clocks, sdc,
-constrained, exceptions, goals, levels, faults and record were still running.
+machine. When these figures were taken, 31 minutes in, the run had finished
+the checks below, and clocks, sdc, constrained, exceptions, goals, levels,
+faults and record were still running.
 Those have no result here, and the run is not a complete sign-off run.
 
 .. list-table::
@@ -20,7 +20,9 @@ Those have no result here, and the run is not a complete sign-off run.
      - pass
    * - equiv (routed against synthesized netlist), crossings
      - pass
-   * - lvs
+   * - lvs, drc
+     - pass
+   * - gatesim (synthesized and routed netlists), mutants
      - pass
    * - power
      - pass

@@ -83,5 +83,5 @@ Runs
      - 0
      - -84.3 (shift, SS), -1.9 (high and low, FF)
      - 0
-     - drc not finished
+     - 0 (drc passes)
      - 14,793 with macros

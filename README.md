@@ -26,10 +26,11 @@ constraints (setup +0.3 ps at SS, hold +0.7 ps at FF, no overflow, r14).
 Detailed routing is clean (no marker after seven passes), and the finish
 stage's database has setup +4.9 ps at SS and hold -1.9 ps at FF on 14
 endpoints in the flow's own timing (r15). A `signoff run` on that routed
-database (r16) passed setup in every mode at every corner, LVS, equivalence,
-crossings and the bench, and failed hold in mode shift and by 1.9 ps at FF,
-the IR drop and the RTL comparison. It was still running drc, gatesim,
-mutants, clocks, sdc and the remaining checks at landing, so it is not yet a
+database (r16) passed setup in every mode at every corner, DRC, LVS,
+equivalence, crossings, gate simulation, mutants and the bench, and failed
+hold in mode shift and by 1.9 ps at FF, the IR drop and the RTL comparison.
+It was still running clocks, sdc, constrained, exceptions and the last
+project checks at landing, so it is not yet a
 complete sign-off run. The table gives every target with the run and commit
 that measured it.
 
