@@ -65,17 +65,19 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # test_mode and scan_en stay free, unlike in the sign-off modes. Held at 1,
 # they would stop every rising edge at the clock gates in OpenSTA, and hold
 # repair would miss the shift paths behind them.
-set_input_delay -clock tester 0 [concat [get_ports {test_mode scan_en}] $scan_inputs]
-set_output_delay -clock tester 0 $scan_outputs
-# Bound them like asynchronous ports. test_mode and scan_en are static through
-# a test phase, and the sign-off shift constraints time the scan ports.
+set_input_delay -clock tester 0 [get_ports {test_mode scan_en}]
+# Bound them like asynchronous ports: they are static through a test phase.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tester]
 # no hold relation to any clock
 set_false_path -hold -from [get_clocks tester]
-# scan_out, bounded the same way
-set_max_delay 1111 -ignore_clock_latency -to [get_clocks tester]
-# no hold relation to any clock
-set_false_path -hold -to [get_clocks tester]
+# scan_in and scan_out carry the budgets of the sign-off shift mode, against
+# scan_clk at its mean arrival, so that hold repair reaches the chain ends
+# once the tree hands the core registers to scan_clk
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 4000 $scan_inputs
+set_input_delay {*}$scan -min 0 $scan_inputs
+set_output_delay {*}$scan -max 4000 $scan_outputs
+set_output_delay {*}$scan -min 0 $scan_outputs
 
 # crossings
 # Every path between asynchronous clocks ends in the first stage of a

@@ -60,7 +60,7 @@ module bitmap_export #(
   logic [3:0]            rotate_left;
   logic [3:0]            beat;
 
-  logic [63:0]           rows [16];
+  logic [15:0][63:0]     rows;            // the row registers, g_row[i].row
   logic                  rows_shift;
   logic                  rows_clk;
   logic [63:0]           row_in;
@@ -232,11 +232,22 @@ module bitmap_export #(
     .gated_clk  (rows_clk)
   );
 
-  always_ff @(posedge rows_clk) begin
-    for (int i = 0; i < 15; i++) begin
-      rows[i] <= rows[i + 1];
+  // one register per row, so that each keeps its own name through synthesis
+  // rather than being read as a memory and packed into wider words
+  for (genvar i = 0; i < 16; i++) begin : g_row
+    logic [63:0] row;
+
+    if (i == 15) begin : g_top
+      always_ff @(posedge rows_clk) begin
+        row <= row_in;
+      end
+    end else begin : g_next
+      always_ff @(posedge rows_clk) begin
+        row <= rows[i + 1];
+      end
     end
-    rows[15] <= row_in;
+
+    assign rows[i] = row;
   end
 
   // beat alignment

@@ -183,7 +183,7 @@ module descriptor_store
   // bank and the unread select decoded, so the drain decision stays short
   for (genvar p = 0; p < 2; p++) begin : g_write
     logic [BANKS-1:0]        oldest_bank;
-    logic [7:0]              oldest_address;
+    logic [6:0]              oldest_address;
     logic [63:0]             oldest_descriptor;
     logic [NUM_SESSIONS-1:0] oldest_onehot;
     logic [15:0]             oldest_slot;
@@ -254,7 +254,7 @@ module descriptor_store
 
     always_ff @(posedge head_clk[p]) begin
       oldest_bank <= group_bank(next_session[p][5:3], 1'(p));
-      oldest_address <= {1'(p), next_session[p][2:0], next_slot[p]};
+      oldest_address <= {next_session[p][2:0], next_slot[p]};
       oldest_descriptor <= next_descriptor[p];
       for (int s = 0; s < NUM_SESSIONS; s++) begin
         oldest_onehot[s] <= next_session[p] == 6'(s);
@@ -265,7 +265,9 @@ module descriptor_store
     end
 
     assign head_bank[p] = oldest_bank;
-    assign head_address[p] = oldest_address;
+    // the top address bit is the queue's parity, a constant, so it is not
+    // stored: a register for it holds no state that synthesis keeps
+    assign head_address[p] = {1'(p), oldest_address};
     assign head_descriptor[p] = oldest_descriptor;
     assign head_onehot[p] = oldest_onehot;
     assign head_slot_onehot[p] = oldest_slot;

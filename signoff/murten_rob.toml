@@ -2,14 +2,16 @@ include = ["signoff/murten_rob.limits.toml", "signoff/murten_rob.timing.toml"]
 design = "design.json"
 patience = 4
 
-# the stage signed off: 7_eco, or 6_final with -D stage=6_final
+# the stage signed off: 7_eco, or 6_final with -D stage=6_final;
+# flow names the folder that holds it (a copy kept for a long run: -D flow=build/r17)
 [vars]
 stage = "7_eco"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/$stage.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/$stage.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -220,7 +220,7 @@ proc build_trunk {net} {
   set name [$net getName]
   for {set i 1} {$i <= $count} {incr i} {
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] trunk_${i}_$name]
-    set next [odb::dbNet_create $block trunk_${i}_$name]
+    set next [odb::dbNet_create $block trunk_${i}_${name}_net]
     $next setSigType CLOCK
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -440,7 +440,7 @@ proc insert_delay {net loads count} {
   set input $net
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clock_delay_$delay_index]
-    set output [odb::dbNet_create $block clock_delay_$delay_index]
+    set output [odb::dbNet_create $block clock_delay_${delay_index}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output

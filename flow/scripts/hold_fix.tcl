@@ -40,7 +40,7 @@ proc bulk_hold_fix {margin rounds max_displacement prefix {legalize 1}} {
         dict set skipped $name [list $slack $setup]
         continue
       }
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
       incr inserted
     }
