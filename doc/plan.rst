@@ -719,9 +719,13 @@ Power grid and taps
 ~~~~~~~~~~~~~~~~~~~
 
 The grid uses M1 and M2 rails along the rows, M5 and M6 straps over the core
-and the macros, and M8 and M9 straps that carry the supply pins of the block.
-The macros' supply pins are on M4 and are reached from the M5 straps. Signals
-use M1 to M7. Static IR drop must stay at or below 2.5% on each rail, with 3.0
+and the macros every 5.4 um, M7 straps every 5.4 um that join M6 to M8, and
+M8 and M9 straps every 10.8 um that carry the supply pins of the block. The
+macros' supply pins are on M4 and are reached from the M5 straps. Signals
+use M1 to M7; the signal wiring on M7 is under 1% of its tracks at global
+route (runs r14), so the dense M7 straps cost the router little. With M7
+straps every 21.6 um, each SRAM drew its 3.6 mA through one M7 strap, and
+the drop at the macro row was 4.2% (run r16). Static IR drop must stay at or below 2.5% on each rail, with 3.0
 mW for each scoreboard macro and 2.5 mW for each descriptor macro.
 
 Tap cells (TAPCELL_ASAP7_75t_R) are placed every 25 um in each row and serve as
@@ -973,6 +977,14 @@ RTL freeze
 
 The RTL is frozen at commit 1b87053, whose only RTL change set SCAN_CHAINS to
 56. The outline is fixed from the synthesis and floorplan of that RTL.
+
+One change followed the freeze, with its reason from the sign-off run r16,
+whose RTL comparison failed on 193 registers and three SRAM address inputs:
+bitmap_export's row buffer became sixteen named row registers, since read as
+a memory it was packed into 256-bit words whose bit names differ from the
+RTL's; and the constant top bit of the descriptor banks' head address is no
+longer held in a register that synthesis removes. Neither changes the
+behaviour at the ports.
 
 .. list-table::
    :header-rows: 1
