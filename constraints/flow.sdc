@@ -78,6 +78,12 @@ set_input_delay {*}$scan -max 4000 $scan_inputs
 set_input_delay {*}$scan -min 0 $scan_inputs
 set_output_delay {*}$scan -max 4000 $scan_outputs
 set_output_delay {*}$scan -min 0 $scan_outputs
+# The scan ports carry shift data only while test_mode hands every register
+# to scan_clk; in functional mode nothing reads scan_in and scan_out is not
+# sampled. Without these, the crossing bounds below, which name whole clocks,
+# would time the ports against the functional clocks.
+set_false_path -from $scan_inputs -to [get_clocks {core_clk mac_clk sys_clk ring_clk}]
+set_false_path -from [get_clocks {core_clk mac_clk sys_clk ring_clk}] -to $scan_outputs
 
 # crossings
 # Every path between asynchronous clocks ends in the first stage of a
