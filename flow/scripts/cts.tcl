@@ -315,6 +315,47 @@ foreach inst $mux_cells {
 incr collapsed [collapse_tree_buffers $core_clock_net]
 puts "tree buffers taken out at the mux: $collapsed"
 
+# The registers that sit on a clock port's own net (the mux's enable and
+# activity synchronizers) get a buffer of their own beside them, so that no
+# port drives a register without a tree between, and the long port net's
+# slew stays away from their clock pins. The mux gates stay on the port net.
+foreach port_name $port_clock_nets {
+  set net [$block findNet $port_name]
+  if {$net eq "NULL"} {
+    error "clock port net $port_name not found"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set register [lsearch -exact [lmap pattern $port_register_masters {string match $pattern $master}] 1]
+    if {[$iterm isInputSignal] && $register >= 0 && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $port_register_buffer] clock_port_buffer_$port_name]
+  set buffer_net [odb::dbNet_create $block clock_port_${port_name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts "$port_name: [llength $loads] registers behind [$buffer getName]"
+}
+
 # Each SRAM gets a buffer beside the leaf buffer of its own register tree
 # nearest its clock pins, driven from the same parent net, so that it sits
 # at the registers' depth. Leaves behind a further clock gate are no choice,

@@ -14,6 +14,11 @@ set mux_or_master OR3x4_ASAP7_75t_$clock_tag
 set root_gate_master ICGx4_ASAP7_75t_$clock_tag
 set fine_gate_master ICGx2_ASAP7_75t_$clock_tag
 
+# registers on the clock ports' own nets, each port's behind one buffer
+set port_clock_nets {mac_clk sys_clk scan_clk}
+set port_register_masters {DFF* SDF* DHL* DLL*}
+set port_register_buffer BUFx4_ASAP7_75t_$clock_tag
+
 # tree
 set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_$clock_tag
