@@ -85,3 +85,12 @@ Runs
      - 0
      - 0 (drc passes)
      - 14,793 with macros
+   * - r17 sign-off, complete
+     - 084ab6d (layout), 61352dc (configuration)
+     - signoff run on a copy of 6_final, every check
+     - setup passes in every mode and corner
+     - 0
+     - -84.3 (shift, SS), -1.9 (high and low, FF)
+     - 0
+     - 0 (drc passes)
+     - 11,750 without macros (signoff figure cell_area_um2)
