@@ -93,8 +93,7 @@ flow-backend: flow-eco
 
 # layout picture for the README and runs/
 layout-image: $(FLOW_OUT)/$(VIEW_STAGE).gds
-	klayout -zz -rd gds=$< -rd layers=$(BACKEND_PLATFORM)/KLayout/asap7.lyp -rd image=runs/layout.png \
-		-rd width=800 -r flow/scripts/layout_image.py
+	klayout -zz -rd gds=$< -rd image=runs/layout.png -rd width=900 -r flow/scripts/layout_image.py
 
 # hand-off views of the final database, one session a corner
 VIEW_DB = $(FLOW_OUT)/$(VIEW_STAGE).odb
