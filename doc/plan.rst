@@ -741,8 +741,11 @@ budget is 120 ps from the pin to the output of a root gate and 290 ps from
 there to any sink. With 80 ps of skew, the sinks then lie between 330 and 410
 ps from the pin. The twelve SRAM clock pins are balanced with the registers on
 the same tree. The flops of the synchronizers inside the mux are clocked
-straight from the PLL pins, have no synchronous path to core_clk registers and
-are not counted in the skew.
+from the PLL pins through one buffer a pin, placed among them, have no
+synchronous path to core_clk registers and are not counted in the skew. The
+buffer keeps the long pin net's slew off their clock pins and gives each a
+tree between pin and register; clocked straight from the pins, they read
+63.8 ps of clock slew at TT against 60 (run r17).
 
 The four clock pins enter side by side at the middle of the south edge, so the
 paths of mac_clk and sys_clk to the mux are matched and one tree serves both
