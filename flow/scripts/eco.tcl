@@ -67,21 +67,95 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $dirty {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Returns the signal nets of the given cells and of every cell within the
+# margin of one, and how many cells that took.
+proc nets_near {insts margin_um} {
+  set block [ord::get_db_block]
+  set margin [expr {int(round($margin_um * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+  set near {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set nets {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $near {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        incr count
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [list $nets $count]
+}
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+
+# The cells that abut a changed one may lose their pin access to it, and
+# the router then stops on their nets (DRT-1231). Their nets are routed
+# again as well, and so are those of the cells that the settings name, on
+# which the router stopped before, and of their neighbours.
+lassign [nets_near $changed $eco_neighbour_margin] near_nets neighbours
+set dirty [dict merge $dirty $near_nets]
+puts "cells beside a changed one: $neighbours"
+set listed {}
+foreach name $eco_reroute_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_reroute_cells: no cell $name"
+  }
+  lappend listed $inst
+}
+if {[llength $listed]} {
+  lassign [nets_near $listed $eco_neighbour_margin] listed_nets neighbours
+  set dirty [dict merge $dirty $listed_nets]
+  puts "listed cells and their neighbours: $neighbours"
+}
+destroy_wires $dirty
 global_route -end_incremental -congestion_report_file $output_dir/reports/7_eco_congestion.rpt
 puts "nets routed again: [dict size $dirty]"
 
+# The router can still stop with DRT-1231 on a pin whose net keeps its old
+# wires (seen on two SE pins of the scan enable tree that no edit touched).
+# A second router run in the same session started from a broken state, so
+# the stage stops and names the cells to add to eco_reroute_cells.
 if {[dict size $dirty]} {
   file delete {*}[glob -nocomplain $output_dir/reports/7_eco_drc.rpt*]
-  detailed_route \
-    -output_drc $output_dir/reports/7_eco_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -or_seed $seed \
-    -verbose 1
+  if {[catch {
+    tee -variable route_log [list detailed_route \
+      -output_drc $output_dir/reports/7_eco_drc.rpt \
+      -droute_end_iter $route_end_iteration \
+      -or_seed $seed \
+      -verbose 1]
+  } message]} {
+    set stuck {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      lappend stuck [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    if {[llength $stuck]} {
+      error "detailed route of the eco stopped on pins without access: add to eco_reroute_cells: $stuck"
+    }
+    error "detailed route of the eco failed: $message"
+  }
   set violations 0
   if {[file exists $output_dir/reports/7_eco_drc.rpt]} {
     set channel [open $output_dir/reports/7_eco_drc.rpt]

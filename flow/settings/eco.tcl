@@ -2,3 +2,13 @@
 set eco_setup_margin 0.0
 set eco_hold_margin 2.0
 set eco_max_displacement 10
+# cells within this distance of a changed cell, in um, have their nets
+# routed again with it
+set eco_neighbour_margin 0.5
+# cells whose nets, and their neighbours' nets, are routed again in the eco
+# because the router stopped on them with DRT-1231 (r18, 6_final of
+# commit 5cba732's flow)
+set eco_reroute_cells {
+  {g_link\[0\].u_ingress.entry_sn\[6\]$_DFF_P_}
+  {u_scoreboard_pipe.clear_row_q\[47\]$_DFF_P_}
+}
