@@ -94,3 +94,26 @@ Runs
      - 0
      - 0 (drc passes)
      - 11,750 without macros (signoff figure cell_area_um2)
+   * - r18 flow from synthesis
+     - 539e550 (to placement), ffbf307 (tree to finish), f55dd45 (ECO)
+     - ECO stage and its GDS
+     - +6.1 (SS, OpenRCX, flow constraints)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router markers
+     - 14,819 with macros
+   * - r19 sign-off, complete
+     - f55dd45
+     - signoff run on a copy of 7_eco, every check
+     - setup passes in every mode and corner
+     - 0
+     - -4.7 (shift, FF, 72 link inputs)
+     - 0
+     - 0 (drc passes)
+     - 11,776 without macros (signoff figure cell_area_um2)
+
+Each run that decided something has a record beside this table
+(rNN_*.rst) and, from r15 on, a picture of the routed layout (rNN_routed.png,
+drawn by ``make layout-image``). runs/signoff.csv holds the main figures of
+the last recorded sign-off run (r19), written by ``signoff run --record``.
