@@ -104,4 +104,9 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make layout-image` | the layout picture in runs/ |
 
 Make `build/` a link to a folder outside the checkout before long runs. Each
-flow stage is redone when the content of its inputs changes.
+flow stage is redone when the content of its inputs changes. Results repeat
+exactly only at a fixed thread count: r18 ran with FLOW_THREADS=8, detailed
+routing with ROUTE_THREADS=14 and the ECO stage with ROUTE_THREADS=10
+(`make flow-eco FLOW_THREADS=8 ROUTE_THREADS=14`, then the ECO stage again
+with `ROUTE_THREADS=10`). At other counts the router can stop on other pins
+(DRT-1231), which then join eco_reroute_cells in flow/settings/eco.tcl.
