@@ -64,8 +64,8 @@ switching, four-state, session-count and scan shift simulations; the
 constraints of the three modes; the flow to GDS with its ECO stage; the
 hand-off views (`make views`: GDS, LEF, netlist, Liberty and SPEF at the slow
 and fast corners, the three modes' SDC; built outside CI at f55dd45); the
-project's own checks in `make signoff`; the CI checks (15 minutes on a clean
-clone at 5cba732).
+project's own checks in `make signoff`; the CI checks (14 minutes 23 seconds
+on a clean clone at 6339ce1).
 
 Open, as listed in signoff/pending: hold in mode shift at FF on the link data
 inputs (-4.7 ps, 72 endpoints), which the flow's constraints time against
