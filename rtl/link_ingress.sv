@@ -11,6 +11,7 @@ module link_ingress
   input  logic [95:0]                link_data,
   output logic                       link_ready,
   input  logic                       hold,
+  input  logic                       pause,
   output logic                       wants,
   input  logic                       room,
 
@@ -161,7 +162,10 @@ module link_ingress
     end
   end
 
-  assign link_ready = port_ready;
+  // A select written while the ring still saw the core in reset starts the
+  // pause on the last edge of the old clock, so ready falls with the pause
+  // itself rather than one edge later.
+  assign link_ready = port_ready & ~pause;
 
   // head of queue
   assign head_valid = count != 2'd0;

@@ -317,6 +317,7 @@ module murten_rob #(
       .link_data      (link_data[l]),
       .link_ready     (link_ready[l]),
       .hold           (link_hold[l]),
+      .pause          (pause),
       .wants          (wants[l]),
       .room           (room[l]),
       .table_keys     (table_keys),

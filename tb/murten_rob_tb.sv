@@ -229,6 +229,10 @@ module murten_rob_tb;
     bit     ready_seen [3];
     bit     rate_busy_seen;
     bit     rate_high_seen;
+    bit     busy_before;
+    bit     busy_cut;
+    bit     busy_ready;
+    real    busy_rise_ns;
     bit     rel_force_low;
     int     rel_low_per_thousand;
     int     rel_low_burst;
@@ -523,6 +527,17 @@ module murten_rob_tb;
       for (int l = 0; l < 3; l++) ready_seen[l] = link_ready[l] === 1'b1;
       rate_busy_seen = rate_busy === 1'b1;
       rate_high_seen = rate_high === 1'b1;
+
+      // a pause that no reset cuts short lasts at least RATE_PAUSE cycles
+      if (core_reset_step >= 0 || !pin_core_rst_n || !pin_ring_rst_n) busy_cut = 1;
+      if (rate_busy_seen && !busy_before) begin
+        busy_rise_ns = $realtime;
+        busy_cut = core_reset_step >= 0 || !pin_core_rst_n || !pin_ring_rst_n;
+      end
+      if (!rate_busy_seen && busy_before && !busy_cut && monitor_on && $realtime - busy_rise_ns < rate_pause * mac_period)
+        fail($sformatf("rate_busy was high for %0.1f ns, shorter than RATE_PAUSE cycles", $realtime - busy_rise_ns));
+      busy_before = rate_busy_seen;
+
       if (!monitor_on) begin
         drive_links();
         return;
@@ -551,8 +566,13 @@ module murten_rob_tb;
       // rate rules
       if (!rate_high_seen && (ready_seen[1] || ready_seen[2])) fail("link 1 or 2 ready is high while rate_high is low");
       if (rate_busy_seen) begin
-        if (ready_seen[0] || ready_seen[1] || ready_seen[2]) fail("a link ready is high while rate_busy is high");
+        if ((ready_seen[0] || ready_seen[1] || ready_seen[2]) && !busy_ready) begin
+          busy_ready = 1;
+          fail($sformatf("a link ready is high while rate_busy is high, %0.3f ns after rate_busy rose", $realtime - busy_rise_ns));
+        end
         if (rel_tvalid === 1'b1 || bm_valid === 1'b1) fail("a release or bitmap beat is valid while rate_busy is high");
+      end else begin
+        busy_ready = 0;
       end
 
       // verdicts
@@ -1222,6 +1242,24 @@ module murten_rob_tb;
         if (fill.verdict == LATE) early++;
       end
       note($sformatf("NOTE skip against the fill of its hole: the skip went first %0d of 24 times", early));
+
+      // a hole in each session in turn times out while the next session's
+      // words pass the pipeline on every cycle
+      write_register(TICK_RELOAD_HIGH, 20);
+      write_register(HOLE_TIMEOUT, 2);
+      wait_steps(20);
+      for (int s = 0; s < SESSIONS; s++) begin
+        int        other = (s + 1) % SESSIONS;
+        bit [11:0] next = tracker.lead().head[other];
+        bit [11:0] h = tracker.lead().head[s];
+        creator = send(0, s, h + 12'd1);
+        wait_answered(creator);
+        for (int i = 0; i < 160; i++) void'(send(1, other, next + 12'(i)));
+        wait_drained();
+        wait_no_holes(400);
+        wait_drained();
+        check_skip(creator, creator, 2, 20, $sformatf("hole of session %0d under traffic", s));
+      end
       write_register(HOLE_TIMEOUT, 0);
       write_register(TICK_RELOAD_HIGH, 900);
       close_all();
@@ -1594,6 +1632,24 @@ module murten_rob_tb;
           void'(send(1, s, ws + 12'(1024 + j), j == 2 + 2 * round ? EXPORT : 0));
           void'(send(2, other, 12'(below(4096))));
         end
+        wait_drained();
+      end
+
+      // a second request while the export runs, slowed down by a stream on
+      // the same bank. Its word sets a bit in the first row read (round 0),
+      // which an export that has read that row cannot show, so it needs an
+      // export of its own, or in a row read much later (round 1).
+      for (int round = 0; round < 2; round++) begin
+        int        s = 17;
+        int        other = 21;
+        bit [11:0] ws = 12'(128 + 64 * round);
+        if (!tracker.lead().enabled[other]) open_session(other, key_of(other), 0);
+        open_session(s, key_of(s), ws);
+        void'(send(1, s, ws + 12'd1, EXPORT));
+        void'(send(1, s, ws + (round == 0 ? 12'd2 : 12'd770), EXPORT, 60));
+        for (int j = 0; j < 360; j++) void'(send(2, other, 12'(below(4096))));
+        wait_drained();
+        void'(send(0, s, ws));
         wait_drained();
       end
       close_all();
@@ -2241,6 +2297,28 @@ module murten_rob_tb;
       for (int s = 0; s < 4; s++) expect_register(SESSION + 12'(s), 0);
       reopen(0, 3);
       close_all();
+
+      // a minimum core reset swept across a CLOCK_SELECT write, from before
+      // its decode to after the grant
+      for (int offset = 0; offset <= 40; offset++) begin
+        fork
+          ring_access(WRITE, CLOCK_SELECT, 1, status, data);
+          begin
+            while (ring_data_sent < 0) @(step_done);
+            wait_steps(offset);
+            core_reset(8);
+          end
+        join
+        if (status != 0) fail($sformatf("CLOCK_SELECT write cut by a core reset gave status %0d (offset %0d)", status, offset));
+        read_register(CLOCK_SELECT, value);
+        track_low = value[0];
+        tracker.tick_reload = track_low ? tick_low : tick_high;
+        wait_steps(300);
+        if (rate_busy_seen || rate_high_seen == value[0])
+          fail($sformatf("rate_busy %0d and rate_high %0d with CLOCK_SELECT %0d after a core reset in a switch (offset %0d)",
+                         rate_busy_seen, rate_high_seen, value[0], offset));
+        if (value[0]) switch_rate(0);
+      end
     endtask
 
     // design-review races
@@ -2464,6 +2542,10 @@ module murten_rob_tb;
       end
       rate_busy_seen = 0;
       rate_high_seen = 1;
+      busy_before = 0;
+      busy_cut = 0;
+      busy_ready = 0;
+      busy_rise_ns = 0;
       pin_core_rst_n = 0;
       pin_ring_rst_n = 0;
       pin_test_mode = 0;

@@ -109,6 +109,7 @@ package rob_model_pkg;
     int              matched [];
     export_request_t export_requests [$];
     int              exports_matched;
+    int              merge_limit;
     int              writes_applied [$];
 
     int          run_count;
@@ -143,6 +144,7 @@ package rob_model_pkg;
       end
       export_requests.delete();
       exports_matched = observed.exports.size();
+      merge_limit = 0;
       writes_applied.delete();
       run_count = 0;
       run_not_before = 0;
@@ -170,6 +172,7 @@ package rob_model_pkg;
       copy.matched = matched;
       copy.export_requests = export_requests;
       copy.exports_matched = exports_matched;
+      copy.merge_limit = merge_limit;
       copy.writes_applied = writes_applied;
       return copy;
     endfunction
@@ -476,10 +479,12 @@ package rob_model_pkg;
 
     // matches the next export seen at the port with the oldest request of its
     // session and returns 0 on a mismatch, 1 while nothing more can be matched
-    // and 2 once it has matched
+    // and 2 once it has matched, with merge_limit set to the number of later
+    // requests of the session that the export may have merged
     function int match_export(longint now, link_word flying [$]);
       seen_export_t    seen;
       export_request_t request;
+      bit [1023:0]     shown;
       int              found = -1;
       if (exports_matched >= observed.exports.size()) return 1;
       seen = observed.exports[exports_matched];
@@ -502,6 +507,11 @@ package rob_model_pkg;
           return 0;
         end
       request = export_requests[found];
+      if (request.requested >= seen.start) begin
+        complaint = $sformatf("export of session %0d at edge %0d started before its request, transferred at edge %0d",
+                              seen.session, seen.start, request.requested);
+        return 0;
+      end
       foreach (flying[i]) begin
         if (flying[i].answered || lookup(flying[i].key()) != seen.session) continue;
         if (flying[i].bar() || distance(flying[i].sn(), window_start[seen.session]) >= 1024) request.moved = 1;
@@ -513,9 +523,9 @@ package rob_model_pkg;
         return 0;
       end
       for (int k = 0; k < 16; k++) begin
-        bit [63:0] shown = seen.rows[k];
-        bit [63:0] unexpected = shown & ~request.snapshot[64 * k +: 64] & ~request.later[64 * k +: 64];
-        bit [63:0] missing = ~shown & request.snapshot[64 * k +: 64];
+        bit [63:0] unexpected = seen.rows[k] & ~request.snapshot[64 * k +: 64] & ~request.later[64 * k +: 64];
+        bit [63:0] missing = ~seen.rows[k] & request.snapshot[64 * k +: 64];
+        shown[64 * k +: 64] = seen.rows[k];
         if (unexpected != 0) begin
           int i = $countones((unexpected & -unexpected) - 64'd1);
           complaint = $sformatf("export of session %0d at edge %0d: beat %0d bit %0d (sn %0d) is set but not received",
@@ -529,6 +539,19 @@ package rob_model_pkg;
           return 0;
         end
       end
+
+      // A later request of the session can have been merged only if its word
+      // was transferred before the first beat, and then the export shows that
+      // word's update and every one before it, unless the window has moved
+      // since the first request. Merged requests are the oldest ones.
+      merge_limit = 0;
+      for (int i = found + 1; i < export_requests.size(); i++) begin
+        if (export_requests[i].session != seen.session) continue;
+        if (!export_requests[i].optional || export_requests[i].requested >= seen.start) break;
+        if (!request.moved && export_requests[i].ssn == request.ssn && (export_requests[i].snapshot & ~shown) != 0) break;
+        merge_limit++;
+      end
+
       // optional requests of other sessions ahead of it were merged, because
       // exports of different sessions go out in the order requested
       export_requests.delete(found);
@@ -537,39 +560,19 @@ package rob_model_pkg;
       return 2;
     endfunction
 
-    // An export reads all 16 rows before its first beat, so it was taken from
-    // the queue at least 16 edges before that beat. A later request of the
-    // session transferred after that point was not merged and needs an export
-    // of its own. One transferred earlier may have been merged or not. Those
-    // undecided requests are in transfer order, and the first one that was
-    // not merged starts the next export, into which the rest may still merge.
-    function int merge_choices(int s, longint start);
-      int count = 0;
-      foreach (export_requests[i])
-        if (export_requests[i].session == s && export_requests[i].optional && export_requests[i].requested + 16 < start)
-          count++;
-      return count;
-    endfunction
-
-    function void resolve_merge(int s, longint start, int merged);
-      int undecided = 0;
+    // keeps the session's oldest merged requests out and makes the first
+    // request that was not merged wait for an export of its own
+    function void resolve_merge(int s, int merged);
+      int passed = 0;
       for (int i = 0; i < export_requests.size(); i++) begin
         if (export_requests[i].session != s) continue;
-        if (!export_requests[i].optional || export_requests[i].requested + 16 >= start) begin
-          if (undecided >= 0) export_requests[i].optional = 0;
-          undecided = -1;
-          continue;
-        end
-        if (undecided < 0) continue;
-        if (undecided < merged) begin
-          export_requests.delete(i);
-          i--;
-        end else if (undecided == merged) begin
+        if (passed == merged) begin
           export_requests[i].optional = 0;
-          undecided = -1;
-          continue;
+          return;
         end
-        undecided++;
+        export_requests.delete(i);
+        i--;
+        passed++;
       end
     endfunction
 
@@ -765,11 +768,11 @@ package rob_model_pkg;
           end else if (result == 1) begin
             survivors.push_back(model);
           end else begin
-            seen_export_t seen = observed.exports[model.exports_matched - 1];
-            int           choices = model.merge_choices(seen.session, seen.start);
+            int session = observed.exports[model.exports_matched - 1].session;
+            int choices = model.merge_limit;
             for (int k = 0; k <= choices; k++) begin
               rob_model way = k == choices ? model : model.clone();
-              way.resolve_merge(seen.session, seen.start, k);
+              way.resolve_merge(session, k);
               open.push_back(way);
             end
           end
