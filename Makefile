@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-FLOW_THREADS ?= 4
+# Thread counts are fixed, since the placer, router and repair give other
+# results at other counts. The README's figures come from these.
+FLOW_THREADS = 8
 SIGNOFF ?= signoff
 CONFIG := signoff/murten_rob.toml
 
@@ -11,6 +13,7 @@ all: bench
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/images.mk
 -include model/model.mk
 
 bench:
@@ -34,8 +37,10 @@ ci: bench-signoff sessions flow-ci early check-floorplan check-floorplan-selftes
 # fails at the end if any of them failed.
 SIGNOFF_CHECKS = check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck
 
+SIGNOFF_JOBS = 8
+
 signoff-run: flow-backend
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
 
 signoff-checks: flow-backend
 	@failed=; for check in $(SIGNOFF_CHECKS); do \

@@ -70,10 +70,23 @@ set_input_delay -clock tester 0 [get_ports {test_mode scan_en}]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tester]
 # no hold relation to any clock
 set_false_path -hold -from [get_clocks tester]
-# scan_in and scan_out carry the budgets of the sign-off shift mode, against
-# scan_clk at its mean arrival, so that hold repair reaches the chain ends
-# once the tree hands the core registers to scan_clk
-set scan [at_mean_arrival scan_clk]
+# shift references
+# Mode shift times every port against scan_clk at the mean arrival of all
+# registers. Here that clock reaches the core as core_scan_clk once the tree
+# is built, so the ports take that reference, and hold repair sees the shift
+# paths as sign-off does. The functional ports keep their core_clk and
+# ring_clk budgets above as well (-add_delay).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set scan [at_mean_arrival core_scan_clk]
+} else {
+  set scan [at_mean_arrival scan_clk]
+}
+set functional_inputs [concat $link_inputs $release_ready $ring_inputs]
+set functional_outputs [concat $link_outputs $release_outputs $bitmap_outputs $status_outputs $ring_outputs]
+set_input_delay {*}$scan -max 4000 -add_delay $functional_inputs
+set_input_delay {*}$scan -min 0 -add_delay $functional_inputs
+set_output_delay {*}$scan -max 4000 -add_delay $functional_outputs
+set_output_delay {*}$scan -min 0 -add_delay $functional_outputs
 set_input_delay {*}$scan -max 4000 $scan_inputs
 set_input_delay {*}$scan -min 0 $scan_inputs
 set_output_delay {*}$scan -max 4000 $scan_outputs

@@ -619,7 +619,12 @@ clock and reset that scan uses, and the port flops with an asynchronous reset
 (see Resets). Flops are swapped to SDFH by an odb script after floorplan and
 stitched by location after global placement. A chain holds at most 300 flops,
 stays within one clock tree and does not end on the first stage of a
-synchronizer. SDFH has only an inverting output, so chains invert, and the
+synchronizer. Once the clock tree is built, the middle of each chain is ordered
+again by clock leaf: the flops of one leaf buffer follow each other, and each
+next leaf is the nearest one, preferring a leaf with the same parent. A shift
+path between two leaves of different branches sees their skew, and hold repair
+had put a delay cell on 58% of them (run r18, 7,500 of 9,168 cells). A chain
+keeps its flops, length, inversion count and its two first and two last flops. SDFH has only an inverting output, so chains invert, and the
 layout flow writes a chain table with the inversion count of each chain. Clock
 gates take scan_en on their test enable.
 
@@ -739,8 +744,15 @@ Insertion delay from either PLL pin to every sink must stay at or below 420 ps
 and skew at or below 80 ps in both rate modes, to match the link MACs. The
 budget is 120 ps from the pin to the output of a root gate and 290 ps from
 there to any sink. With 80 ps of skew, the sinks then lie between 330 and 410
-ps from the pin. The twelve SRAM clock pins are balanced with the registers on
-the same tree. The flops of the synchronizers inside the mux are clocked
+ps from the pin. The SRAM clock pins are balanced with the registers on the
+same tree. Each SRAM has a buffer at its clock pins, fed from the net two levels
+above the nearest leaf of the register tree that its enable gates, through a
+driver there and a repeater every 60 um. The balance then lifts the branch into
+the registers' window like any early branch. In run r18 each SRAM hung on one
+unbuffered wire of 70 to 100 um from a buffer beside a leaf. The tree stage's
+estimate put those pins among the latest sinks, but after routing they arrived
+50 to 90 ps before the latest register (the wire alone took 57 to 95 ps), and
+the skew of the routed block was 89.1 ps. The flops of the synchronizers inside the mux are clocked
 from the PLL pins through one buffer a pin, placed among them, have no
 synchronous path to core_clk registers and are not counted in the skew. The
 buffer keeps the long pin net's slew off their clock pins and gives each a
@@ -988,6 +1000,15 @@ a memory it was packed into 256-bit words whose bit names differ from the
 RTL's; and the constant top bit of the descriptor banks' head address is no
 longer held in a register that synthesis removes. Neither changes the
 behaviour at the ports.
+
+A second change followed a failing test. The reset run sweeps a core reset of
+8 cycles across a CLOCK_SELECT write, and at 19 of 41 offsets a link's ready
+stayed high for 10.9 ns while rate_busy was high. The ring node still saw the
+core in reset for two ring_clk edges after it had left, changed the select at
+once, and rate_switch then raised pause and rate_busy on the last edge of the
+old clock, while ready, registered in link_ingress, fell only on the first
+edge of the new one. Ready is now gated by pause as well, so it falls on the
+edge that raises the pause.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_SDC ?= constraints/flow.sdc
-ROUTE_THREADS ?= $(FLOW_THREADS)
+ROUTE_THREADS = 14
+ECO_THREADS = 10
 VIEWS_DIR ?= build/views
 VIEW_STAGE ?= 7_eco
 DESIGN_NAME ?= murten_rob
@@ -19,12 +20,12 @@ GDS_ALLOW_EMPTY ?= fake.*
 BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/backend.tcl \
 	$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 
-.PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-backend views \
-	check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck layout-image
+.PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-eco-attempt flow-backend views \
+	check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck report-hold-classes
 
 # clock tree
 $(FLOW_OUT)/cts.sha: $(FLOW_OUT)/3_place.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/scripts/cts.tcl)
+	$(call flow_hash,$< $(BACKEND_TIMING) flow/settings/cts.tcl flow/scripts/cts.tcl flow/scripts/scan_restitch.tcl)
 
 $(FLOW_OUT)/4_1_tree.odb: $(FLOW_OUT)/cts.sha
 	$(call flow_run,4_1_tree,$(FLOW_OPENROAD) flow/scripts/cts.tcl)
@@ -69,9 +70,24 @@ $(FLOW_OUT)/eco.sha: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef flow-force
 	$(call flow_hash,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl \
 		flow/settings/eco.tcl flow/scripts/hold_fix.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl)
 
+# When the router stops on pins without access (DRT-1231), the stage names
+# their cells in eco_stuck_cells.txt and runs again from 6_final with their
+# nets routed anew, as long as each attempt names new cells.
+ECO_ATTEMPTS = 4
+ECO_STUCK = $(FLOW_OUT)/eco_stuck_cells.txt
+
 $(FLOW_OUT)/7_eco.odb $(FLOW_OUT)/7_eco.def $(FLOW_OUT)/7_eco.v $(FLOW_OUT)/7_eco.spef &: $(FLOW_OUT)/eco.sha
-	$(call flow_run,7_eco,env FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
-		-threads $(ROUTE_THREADS) flow/scripts/eco.tcl)
+	@rm -f $(ECO_STUCK)
+	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  listed=$$(cat $(ECO_STUCK) 2>/dev/null | wc -l); \
+	  $(MAKE) --no-print-directory flow-eco-attempt && exit 0; \
+	  [ $$(cat $(ECO_STUCK) 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+	  echo "flow: 7_eco stopped on pins without access, again with $$(wc -l < $(ECO_STUCK)) cells listed"; \
+	done; exit 1
+
+flow-eco-attempt:
+	$(call flow_run,7_eco,env FLOW_THREADS=$(ECO_THREADS) ECO_STUCK=$(ECO_STUCK) openroad -no_init -no_splash -exit \
+		-threads $(ECO_THREADS) flow/scripts/eco.tcl)
 
 # GDS
 # The platform's layer file lists no LEF, and KLayout reads LEF paths from
@@ -91,9 +107,11 @@ flow-eco: $(FLOW_OUT)/7_eco.gds
 flow-backend: flow-eco
 	@cat $(FLOW_OUT)/logs/*.time | tee $(FLOW_OUT)/reports/stage_times.txt
 
-# layout picture for the README and runs/
-layout-image: $(FLOW_OUT)/$(VIEW_STAGE).gds
-	klayout -zz -rd gds=$< -rd image=runs/layout.png -rd width=900 -r flow/scripts/layout_image.py
+# hold delay cells of the tree stage by class
+HOLD_CLASSES_DB ?= $(FLOW_OUT)/4_cts.odb
+
+report-hold-classes: $(HOLD_CLASSES_DB)
+	REPORT_DB=$(HOLD_CLASSES_DB) openroad -no_init -no_splash -exit -threads 1 scripts/hold_classes.tcl
 
 # hand-off views of the final database, one session a corner
 VIEW_DB = $(FLOW_OUT)/$(VIEW_STAGE).odb

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_SEED ?= 7
 PYTHON_EXE ?= python3
 DESIGN_JSON ?= design.json

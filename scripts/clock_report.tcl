@@ -87,6 +87,36 @@ foreach pin $sinks {
 }
 close $listing
 
+# arrival range by sink class
+proc arrival_range {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend values $arrival
+    }
+  }
+  if {$values eq {}} {
+    return "none"
+  }
+  return [format "%d pins from %.1f to %.1f ps" [llength $values] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+set classes {}
+foreach pin $sinks {
+  dict lappend classes [expr {[get_cells -of_objects $pin] in $macros ? "SRAM clock pins" : "registers"}] $pin
+}
+dict set classes "clock gates" [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "is_clock==1"]
+set core_pins {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  dict set core_pins [get_full_name $pin] 1
+}
+dict set classes "mux synchronizers" [lmap pin [all_registers -clock_pins -clock {mac_clk sys_clk}] \
+  {expr {[dict exists $core_pins [get_full_name $pin]] ? [continue] : $pin}}]
+foreach class {registers "SRAM clock pins" "clock gates" "mux synchronizers"} {
+  puts "clock $mode $class: [arrival_range [dict get $classes $class]]"
+}
+
 set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 puts [format "clock %s: %d sinks, latest %.1f ps at %s, earliest %.1f ps at %s" $mode [llength $sinks] \

@@ -147,3 +147,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mpdu_per_kcycle"
 min = 990
+
+# outline fixed at RTL freeze: 197.64 x 131.76 um (3:2), 54% utilization at floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 26042

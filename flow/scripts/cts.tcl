@@ -356,10 +356,14 @@ foreach port_name $port_clock_nets {
   puts "$port_name: [llength $loads] registers behind [$buffer getName]"
 }
 
-# Each SRAM gets a buffer beside the leaf buffer of its own register tree
-# nearest its clock pins, driven from the same parent net, so that it sits
-# at the registers' depth. Leaves behind a further clock gate are no choice,
-# since that gate's enable would then stop the SRAM too.
+# Each SRAM gets a buffer at its clock pins, fed from a net some levels above
+# the leaf buffer of its own register tree nearest the pins, through a driver
+# there and repeaters along the way. An unbuffered wire of 70 to 100 um to the
+# pins timed 60 to 95 ps slower after routing than its estimate had, which left
+# the SRAMs early. The feed starts above the leaves because the driver,
+# repeaters and pin buffer add levels, and the balance below lifts the branch
+# into the registers' window. Leaves behind a further clock gate are no
+# choice, since that gate's enable would then stop the SRAM too.
 set index 0
 dict for {key iterms} $macro_clocks {
   lassign $key inst net
@@ -373,7 +377,7 @@ dict for {key iterms} $macro_clocks {
       continue
     }
     set driver [[$tree_net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]] || [string match macro_clock_buffer_* [$driver getName]]} {
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match macro_clock_* [$driver getName]]} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -390,17 +394,43 @@ dict for {key iterms} $macro_clocks {
     puts "[$inst getName]: no tree below [$net getName], clock pins joined to it"
     continue
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
+
+  set feed_net [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+    set driver [$feed_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed_net [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [[$feed_net getFirstOutput] getAvgXY] ok feed_x feed_y
+
+  set driver [odb::dbInst_create $block [$db findMaster $macro_clock_driver] macro_clock_driver_$index]
+  set branch_net [odb::dbNet_create $block macro_clock_feed_$index]
+  $branch_net setSigType CLOCK
+  [$driver findITerm A] connect $feed_net
+  [$driver findITerm Y] connect $branch_net
+  $driver setLocation $feed_x $feed_y
+  $driver setPlacementStatus PLACED
+
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_driver] macro_clock_buffer_$index]
   set buffer_net [odb::dbNet_create $block macro_clock_$index]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $buffer_net
   foreach iterm $iterms {
     $iterm connect $buffer_net
   }
-  $buffer setLocation {*}[$nearest getLocation]
+  set macro_box [$inst getBBox]
+  set core [$block getCoreArea]
+  set buffer_x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $pin_x))}]
+  set buffer_y [expr {max([$core yMin], min($pin_y, [$macro_box yMin]) - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s: beside %s, %.1f um from the clock pin" [$inst getName] [$nearest getName] [um $distance]]
+  set repeaters [build_trunk $branch_net]
+  puts [format "%s: fed from %s, %d levels above %s, %.1f um to the pins, %d repeaters" [$inst getName] \
+    [$feed_net getName] $macro_clock_levels_up [$nearest getName] \
+    [um [expr {abs($feed_x - $buffer_x) + abs($feed_y - $buffer_y)}]] $repeaters]
   incr index
 }
 
@@ -582,6 +612,8 @@ if {$ring_steps} {
 }
 puts [format "ring tree: sinks from %.1f to %.1f ps, then %s ps after %d delay buffers, core middle %.1f ps" \
   $ring_low $ring_high [arrival_range $ring_pins] $ring_steps $core_middle]
+
+source $flow_dir/scripts/scan_restitch.tcl
 
 detailed_placement -max_displacement $cts_max_displacement
 global_connect

@@ -118,7 +118,13 @@ lassign [nets_near $changed $eco_neighbour_margin] near_nets neighbours
 set dirty [dict merge $dirty $near_nets]
 puts "cells beside a changed one: $neighbours"
 set listed {}
-foreach name $eco_reroute_cells {
+set stuck_cells {}
+if {[file exists $::env(ECO_STUCK)]} {
+  set channel [open $::env(ECO_STUCK)]
+  set stuck_cells [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+foreach name [concat $eco_reroute_cells $stuck_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco_reroute_cells: no cell $name"
@@ -137,7 +143,8 @@ puts "nets routed again: [dict size $dirty]"
 # The router can still stop with DRT-1231 on a pin whose net keeps its old
 # wires (seen on two SE pins of the scan enable tree that no edit touched).
 # A second router run in the same session started from a broken state, so
-# the stage stops and names the cells to add to eco_reroute_cells.
+# the stage stops, names the cells in the file ECO_STUCK, and the next
+# attempt routes their nets again from the start.
 if {[dict size $dirty]} {
   file delete {*}[glob -nocomplain $output_dir/reports/7_eco_drc.rpt*]
   if {[catch {
@@ -151,8 +158,16 @@ if {[dict size $dirty]} {
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
       lappend stuck [string range $pin 0 [expr {[string last / $pin] - 1}]]
     }
+    set stuck [lsort -unique $stuck]
     if {[llength $stuck]} {
-      error "detailed route of the eco stopped on pins without access: add to eco_reroute_cells: $stuck"
+      set channel [open $::env(ECO_STUCK) a]
+      foreach name $stuck {
+        if {$name ni $stuck_cells} {
+          puts $channel $name
+        }
+      }
+      close $channel
+      error "detailed route of the eco stopped on pins without access: [join $stuck]"
     }
     error "detailed route of the eco failed: $message"
   }

@@ -5,25 +5,40 @@
 # about one endpoint an iteration here, and can loop on an endpoint that it
 # can't mend. On a routed database the caller legalizes, with the old cells
 # locked, so the rounds there leave cells where they are.
+#
+# Paths from input ports are held to a further allowance. Their delays refer
+# to a register's clock pin, and OpenROAD credits the clock path that the
+# reference pin shares with the capture register as reconvergence pessimism,
+# 8 to 11 ps here, where sign-off credits none.
 proc bulk_hold_fix {margin rounds max_displacement prefix {legalize 1}} {
-  global bulk_hold_steps bulk_hold_setup_room
+  global bulk_hold_steps bulk_hold_setup_room port_hold_allowance
   set index 0
   set skipped {}
   for {set round 0} {$round < $rounds} {incr round} {
     set misses {}
-    foreach path_end [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $margin] {
-      set name [get_full_name [get_property $path_end endpoint]]
-      set slack [expr {[get_property $path_end slack] - $margin}]
-      if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
-        dict set misses $name $slack
+    foreach {from limit} [list {} $margin [all_inputs] [expr {$margin + $port_hold_allowance}]] {
+      set paths [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit {*}[expr {$from eq {} ? {} : [list -from $from]}]]
+      foreach path_end $paths {
+        set name [get_full_name [get_property $path_end endpoint]]
+        set slack [expr {[get_property $path_end slack] - $limit}]
+        if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+          dict set misses $name $slack
+        }
       }
     }
-    # setup slacks before any edit, since each edit makes the next query time
-    # the design again
+    # Setup slacks are read before any edit, since each edit makes the next
+    # query time the design again. An output port can't take a cell in front
+    # of it here, and is listed.
     set setups {}
     dict for {name slack} $misses {
-      dict set setups $name [get_property [get_pins $name] slack_max]
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        dict set skipped $name [list $slack port]
+        dict unset misses $name
+        continue
+      }
+      dict set setups $name [get_property $pin slack_max]
     }
     set inserted 0
     dict for {name slack} $misses {
@@ -52,7 +67,12 @@ proc bulk_hold_fix {margin rounds max_displacement prefix {legalize 1}} {
     estimate_parasitics -placement
   }
   dict for {name entry} $skipped {
-    puts [format "hold left: %s misses by %.1f ps, setup slack %.1f ps" $name {*}$entry]
+    lassign $entry slack setup
+    if {$setup eq "port"} {
+      puts [format "hold left: output port %s misses by %.1f ps" $name $slack]
+    } else {
+      puts [format "hold left: %s misses by %.1f ps, setup slack %.1f ps" $name $slack $setup]
+    }
   }
   return $index
 }

@@ -26,6 +26,13 @@ set trunk_segment 60.0
 set root_buffer BUFx12f_ASAP7_75t_$clock_tag
 set clock_buffers [list BUFx4_ASAP7_75t_$clock_tag BUFx8_ASAP7_75t_$clock_tag BUFx12f_ASAP7_75t_$clock_tag]
 
+# SRAM clock branches
+set macro_clock_levels_up 2
+set macro_clock_driver BUFx12f_ASAP7_75t_$clock_tag
+
+# scan chains ordered by leaf, in um
+set scan_parent_penalty 10.0
+
 # latency balance
 set latency_window 60.0
 set delay_buffer BUFx12f_ASAP7_75t_$clock_tag
@@ -45,6 +52,7 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 0.0
 set cts_hold_margin 8.0
+set port_hold_allowance 12.0
 # hold repair by delay cells: the cell for a miss down to each limit in ps,
 # and the setup slack that each needs at the pin
 set bulk_hold_rounds 5
