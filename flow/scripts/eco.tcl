@@ -137,7 +137,10 @@ if {[llength $listed]} {
   puts "listed cells and their neighbours: $neighbours"
 }
 destroy_wires $dirty
-global_route -end_incremental -congestion_report_file $output_dir/reports/7_eco_congestion.rpt
+# The incremental router keeps every untouched wire, so a crowded spot can
+# leave it with overflow (GRT-0116 on r21's first attempt). The detailed
+# router then resolves it, and the stage still fails on any marker it leaves.
+global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/reports/7_eco_congestion.rpt
 puts "nets routed again: [dict size $dirty]"
 
 # The router can still stop with DRT-1231 on a pin whose net keeps its old
