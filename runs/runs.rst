@@ -112,8 +112,28 @@ Runs
      - 0
      - 0 (drc passes)
      - 11,776 without macros (signoff figure cell_area_um2)
+   * - r20 flow from global placement
+     - 476797a (flow) on r18's netlist
+     - finish stage; ECO stopped by hand after one DRT-1231 retry
+     - -10.0 (SS, 15 endpoints, before the ECO)
+     - -86.4
+     - -11.0 (FF, before the ECO)
+     - 0
+     - 0 router markers
+     - 14,564 with macros
+   * - r21 make signoff, clean checkout
+     - 476797a, ECO stage from 601d5b8
+     - ECO stage, GDS, signoff run and project checks
+     - -0.4 (SS, 1 endpoint, flow constraints)
+     - -0.4
+     - +2.1 (FF)
+     - 0
+     - 0 router markers
+     - 14,575 with macros
 
 Each run that decided something has a record beside this table
-(rNN_*.rst) and, from r15 on, a picture of the routed layout (rNN_routed.png,
-drawn by ``make layout-image``). runs/signoff.csv holds the main figures of
-the last recorded sign-off run (r19), written by ``signoff run --record``.
+(rNN_*.rst) and, from r15 to r19, a picture of the routed layout
+(rNN_routed.png). From r20 on the pictures are drawn by ``make images``: the
+floorplan of the routed block (floorplan.png) and the tree stage
+(clock_tree_rNN.png). runs/signoff.csv holds the main figures of the last
+recorded sign-off run (r21), written by ``signoff run --record``.

@@ -1,5 +1,7 @@
 # repair on the extracted routed database
-set eco_setup_margin 0.0
+# Rerouting the changed nets took 1.4 ps from a path that the repair had left
+# at +1.0 ps (r21), so setup is repaired to a margin.
+set eco_setup_margin 5.0
 set eco_hold_margin 2.0
 set eco_max_displacement 10
 # cells within this distance of a changed cell, in um, have their nets
