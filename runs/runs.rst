@@ -130,6 +130,15 @@ Runs
      - 0
      - 0 router markers
      - 14,575 with macros
+   * - r22 ECO with a setup margin
+     - 96074b0 (ECO) on r21's finish stage
+     - ECO stage, GDS and a complete signoff run
+     - +9.9 (SS, signoff)
+     - 0
+     - +2.1 (signoff)
+     - 0
+     - 0 (drc passes)
+     - 11,532 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout

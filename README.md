@@ -23,17 +23,21 @@ and the integration notes are in doc/integration.rst.
 Not signed off. The figures below come from run r21 unless the table names
 another: `make signoff` in a fresh clone of commit 476797a with build/
 empty, whose ECO stage ran again at 601d5b8 after its first attempt stopped
-in global routing (runs/r21_signoff.rst). The RTL, frozen with the outline,
-has two later changes, each with its reason in doc/plan.rst (RTL freeze).
+in global routing (runs/r21_signoff.rst). r22 ran the ECO stage of 96074b0,
+which repairs setup to a 5 ps margin, on a copy of r21's finish stage, with a
+complete `signoff run` after it (runs/r22_eco_margin.rst). The RTL, frozen
+with the outline, has two later changes, each with its reason in doc/plan.rst
+(RTL freeze).
 
-r21 ended SIGNOFF FAIL with 26 checks passed and two open items, both in
-signoff/pending: setup in mode high at SS, -0.45 ps on one of 32,577
-endpoints, and the clock slew of one register (rate_busy, 82.8 ps against 60
-at TT), which the tree left on a 91 um unbuffered wire. Hold passes in every
-mode at every corner, mode shift included, and so do electrical, IR drop,
-DRC, LVS, equivalence, the RTL comparison, crossings, gate simulation, power,
-mutants and coverage. The project's skew target, open since r18, now passes
-(67.7 ps against 80).
+r21 ended SIGNOFF FAIL with 26 checks passed: setup missed by 0.45 ps on one
+endpoint in mode high at SS, and one register's clock slew (rate_busy, 82.8
+ps against 60 at TT), which the tree left on a 91 um unbuffered wire. r22
+passes setup (+9.9 ps) and hold (+2.1 ps) in every mode and corner, mode
+shift included, and 27 checks; the clock slew of rate_busy is the one open
+item (signoff/pending). Electrical, IR drop, DRC, LVS, equivalence, the RTL
+comparison, crossings, gate simulation, power, mutants and coverage pass in
+both runs. The project's skew target, open since r18, now passes (67.7 ps
+against 80).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -41,8 +45,8 @@ mutants and coverage. The project's skew target, open since r18, now passes
 | verdict latency, uncontended | <= 8 cycles | within 8 in every run (assertion in every run) | bench, all runs, r21 | 476797a |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants, r21 | 476797a |
 | coverage of lines and branches | >= 90% | 98.6% and 97.7%, no exclusion | signoff coverage, r21 | 476797a |
-| setup slack, every mode and corner, routed | >= 0 | -0.45 ps in mode high at SS on 1 endpoint (open); passes in every other mode and corner | signoff slack, r21 | 601d5b8 |
-| hold slack, every mode and corner, routed | >= 0 | passes (worst +2.1 ps) | signoff slack, r21 | 601d5b8 |
+| setup slack, every mode and corner, routed | >= 0 | +9.9 ps (r22); r21 missed by 0.45 ps on 1 endpoint in mode high at SS | signoff slack, r22 | 96074b0 |
+| hold slack, every mode and corner, routed | >= 0 | +2.1 ps (r21 and r22) | signoff slack, r22 | 96074b0 |
 | clock slew at sinks | <= 60 ps at TT | 82.8 ps at rate_busy (open), 1 of 15,924 pins | signoff clocks, r21 | 601d5b8 |
 | insertion delay, each PLL pin to every sink | <= 420 ps | 378.4 ps (high), 388.5 ps (low), extracted | check-clock on 7_eco, r21 | 601d5b8 |
 | clock skew, modes high and low | <= 80 ps | 67.7 ps in both; SRAM clock pins at 317.8 to 341.2 ps | check-clock on 7_eco, r21 | 601d5b8 |
@@ -77,11 +81,11 @@ buffer at its clock pins on a repeated branch; and the hold repair's delay
 cells, which fell from 9,168 to 3,286 after the tree once the tree stage
 ordered each scan chain by clock leaf (runs/r20_flow.rst, runs/r21_signoff.rst).
 
-Open, as listed in signoff/pending: setup in mode high at SS (-0.45 ps, one
-endpoint), which the ECO stage's repair met on its own estimate and lost when
-the changed nets were routed again, and which the stage now repairs to a 5 ps
-margin (not yet in a complete run); the clock slew of rate_busy (82.8 ps
-against 60 at TT), which the tree builder clustered with registers 91 um away.
+Open, as listed in signoff/pending: the clock slew of rate_busy (82.8 ps
+against 60 at TT), which the tree builder clustered with registers 91 um
+away. r21's setup miss (-0.45 ps), lost when the ECO stage's changed nets were
+routed again, passes in r22 with the stage's 5 ps margin, but no single
+`make signoff` has yet run with that margin.
 Every timing figure rests on the SRAMs' typical-only models, so paths through
 them are estimates. Against core_scan_clk the flow's own timing reads some
 ring_out_data ports under its 8 ps hold margin (two in r21, ten in r20),
