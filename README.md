@@ -71,7 +71,7 @@ constraints of the three modes; the flow to GDS with its ECO stage, rebuilt in
 one `make signoff` from a clean checkout (r21, one restart of the ECO stage);
 the hand-off views (`make views`, built outside CI at f55dd45 on r18's
 layout, not rebuilt since); the project's own checks in `make signoff`; the CI
-checks (15 minutes 18 seconds on a clean clone at 476797a).
+checks (14 minutes 53 seconds on a clean clone at a5ed8a1).
 
 Closed since r19: hold in mode shift, which r19 failed by 4.7 ps on 72 link
 data inputs because OpenROAD credits 8 to 11 ps of reconvergence pessimism on
