@@ -21,7 +21,8 @@ BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/b
 	$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 
 .PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-eco-attempt flow-backend views \
-	check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck report-hold-classes
+	check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck report-hold-classes \
+	report-exceptions
 
 # clock tree
 $(FLOW_OUT)/cts.sha: $(FLOW_OUT)/3_place.odb flow-force
@@ -65,13 +66,22 @@ $(FLOW_OUT)/finish.sha: $(FLOW_OUT)/5_2_route.odb flow-force
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef &: $(FLOW_OUT)/finish.sha
 	$(call flow_run,6_final,$(FLOW_OPENROAD) flow/scripts/finish.tcl)
 
+# leakage recovery by threshold voltage on the routed database, in a stage of
+# its own, so that the ECO times the result in a fresh session
+$(FLOW_OUT)/leakage.sha: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef flow-force
+	$(call flow_hash,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(BACKEND_TIMING) flow/settings/eco.tcl \
+		flow/scripts/leakage_recovery.tcl flow/scripts/leakage.tcl)
+
+$(FLOW_OUT)/6_1_leakage.odb: $(FLOW_OUT)/leakage.sha
+	$(call flow_run,6_1_leakage,$(FLOW_OPENROAD) flow/scripts/leakage.tcl)
+
 # timing ECO on the routed database
-$(FLOW_OUT)/eco.sha: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef flow-force
-	$(call flow_hash,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl \
+$(FLOW_OUT)/eco.sha: $(FLOW_OUT)/6_1_leakage.odb $(FLOW_OUT)/6_final.spef flow-force
+	$(call flow_hash,$(FLOW_OUT)/6_1_leakage.odb $(FLOW_OUT)/6_final.spef $(BACKEND_TIMING) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl \
 		flow/settings/eco.tcl flow/scripts/hold_fix.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl)
 
 # When the router stops on pins without access (DRT-1231), the stage names
-# their cells in eco_stuck_cells.txt and runs again from 6_final with their
+# their cells in eco_stuck_cells.txt and runs again from 6_1_leakage with their
 # nets routed anew, as long as each attempt names new cells.
 ECO_ATTEMPTS = 4
 ECO_STUCK = $(FLOW_OUT)/eco_stuck_cells.txt
@@ -153,6 +163,17 @@ views: $(VIEW_FILES)
 
 # project checks, each prints its figure and fails on a miss
 REPORT_DB ?= $(FLOW_OUT)/$(VIEW_STAGE).odb
+
+# endpoints under each timing exception, one session a mode
+report-exceptions: $(REPORT_DB)
+	@mkdir -p $(FLOW_OUT)/reports
+	@for mode in high low shift; do \
+		REPORT_MODE=$$mode REPORT_DB=$(REPORT_DB) $(FLOW_ENV) \
+			openroad -no_init -no_splash -exit -threads 1 scripts/exception_report.tcl \
+			> $(FLOW_OUT)/reports/exceptions_$$mode.txt 2>&1 \
+			|| { tail -n 5 $(FLOW_OUT)/reports/exceptions_$$mode.txt; exit 1; }; \
+		grep -v '^\[\|^Warning' $(FLOW_OUT)/reports/exceptions_$$mode.txt; \
+	done
 
 check-clock: $(REPORT_DB)
 	REPORT_DB=$(REPORT_DB) $(FLOW_ENV) openroad -no_init -no_splash -exit scripts/clock_report.tcl

@@ -25,12 +25,17 @@ if {![file exists $database]} {
   fail "no database $database"
 }
 
-# typical corner, high-rate mode
+# Mode high at the typical corner and at the slow corner, where the
+# specification states its targets (SS, 0.63 V, 100 C). Both ratios are judged.
+# The SRAMs have one view, and the ratio counts standard cells only.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $root/flow/settings/common.tcl
-define_corners typical
-foreach lib [concat [kit_liberty TT] $macro_libs] {
-  read_liberty -corner typical $lib
+set power_corners {typical TT slow SS}
+define_corners {*}[dict keys $power_corners]
+dict for {corner kit} $power_corners {
+  foreach lib [concat [kit_liberty $kit] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $database
 source $platform/setRC.tcl
@@ -301,27 +306,37 @@ foreach window {full idle} {
     fail "full window: no register toggles"
   }
 
-  report_power
-  report_power -format json > $activity_dir/$window.power.json
-  dict set power $window [power_rows $activity_dir/$window.power.json]
+  foreach corner [dict keys $power_corners] {
+    puts "power, $window window, $corner corner:"
+    report_power -corner $corner
+    report_power -corner $corner -format json > $activity_dir/$window.$corner.power.json
+    dict set power $corner $window [power_rows $activity_dir/$window.$corner.power.json]
+  }
 }
 
 proc standard_cell {rows} {
   return [expr {[dict get $rows Total] - [dict get $rows Macro] - [dict get $rows Pad]}]
 }
 
-set full [standard_cell [dict get $power full]]
-set idle [standard_cell [dict get $power idle]]
-if {$full <= 0.0} {
-  fail "full-load standard-cell power is zero"
+set failed {}
+foreach corner [dict keys $power_corners] {
+  set full [standard_cell [dict get $power $corner full]]
+  set idle [standard_cell [dict get $power $corner idle]]
+  if {$full <= 0.0} {
+    fail "$corner corner: full-load standard-cell power is zero"
+  }
+  set ratio [expr {100.0 * $idle / $full}]
+  puts "power: $database, $corner corner, mode high, $parasitics"
+  set suffix [expr {$corner eq "typical" ? "" : "_$corner"}]
+  foreach window {full idle} {
+    puts [format "FIGURE %s_stdcell_power%s_mw %.3f" $window $suffix [expr {[set $window] * 1e3}]]
+    puts [format "FIGURE %s_macro_power%s_mw %.3f" $window $suffix [expr {[dict get $power $corner $window Macro] * 1e3}]]
+  }
+  puts [format "FIGURE idle_power_ratio%s_pct %.2f" $suffix $ratio]
+  if {$ratio > $limit_pct} {
+    lappend failed [format "%s corner: idle standard-cell power is %.2f%% of full load, over %.0f%%" $corner $ratio $limit_pct]
+  }
 }
-set ratio [expr {100.0 * $idle / $full}]
-puts "power: $database, typical corner, mode high, $parasitics"
-foreach window {full idle} {
-  puts [format "FIGURE %s_stdcell_power_mw %.3f" $window [expr {[set $window] * 1e3}]]
-  puts [format "FIGURE %s_macro_power_mw %.3f" $window [expr {[dict get $power $window Macro] * 1e3}]]
-}
-puts [format "FIGURE idle_power_ratio_pct %.2f" $ratio]
-if {$ratio > $limit_pct} {
-  fail [format "idle standard-cell power is %.2f%% of full load, over %.0f%%" $ratio $limit_pct]
+if {$failed ne {}} {
+  fail [join $failed "; "]
 }

@@ -434,6 +434,77 @@ dict for {key iterms} $macro_clocks {
   incr index
 }
 
+# far sinks
+# The builder clusters a register that stands alone, far from the rest of its
+# branch, with the nearest cluster: rate_busy, beside its port at the east
+# edge, hung on an unbuffered 91 um wire from a leaf beside the root gates and
+# read 82.8 ps of slew at its clock pin at sign-off, where 60 is the limit.
+# A register further than far_sink_distance from its leaf gets a buffer of
+# its own, halfway between the leaf and the register, fed from the net that
+# feeds the leaf, so that it keeps the depth of its neighbours. Fed from the
+# leaf instead, a chain of repeaters put those registers 50 ps after the rest
+# before the balance, which then lifted every other branch to them. Where the
+# leaf's driver is no buffer, repeaters go along the way from the same net,
+# one every far_sink_segment. Clock gates are left alone: a repeater ahead of
+# one delays its whole branch (43 ps more insertion when tried on the
+# scoreboard's request gate).
+proc place_clock_buffer {name input x y} {
+  global block db far_sink_buffer
+  set buffer [odb::dbInst_create $block [$db findMaster $far_sink_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc buffer_far_sinks {root} {
+  global far_sink_distance far_sink_segment far_sink_masters
+  set chains 0
+  dict for {net entry} [clock_subtree $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok from_x from_y
+    set feed NULL
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [lsearch -exact [lmap pattern $far_sink_masters {string match $pattern $master}] 1] < 0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok to_x to_y
+      set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+      if {$length <= [dbu $far_sink_distance]} {
+        continue
+      }
+      if {$feed ne "NULL"} {
+        set input [place_clock_buffer far_sink_$chains $feed [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]]
+        set how "a buffer halfway, fed from [$feed getName]"
+      } else {
+        set count [expr {int(ceil($length / double([dbu $far_sink_segment]))) - 1}]
+        set input $net
+        for {set i 1} {$i <= $count} {incr i} {
+          set input [place_clock_buffer far_sink_${chains}_$i $input \
+            [expr {$from_x + ($to_x - $from_x) * $i / ($count + 1)}] [expr {$from_y + ($to_y - $from_y) * $i / ($count + 1)}]]
+        }
+        set how "$count repeaters"
+      }
+      $iterm disconnect
+      $iterm connect $input
+      puts [format "%s: %.1f um from %s, %s" [[$iterm getInst] getName] [um $length] [[$driver getInst] getName] $how]
+      incr chains
+    }
+  }
+  return $chains
+}
+puts "far registers given a buffer: [buffer_far_sinks $core_clock_net]"
+
 # trunk rule
 set widths {}
 set spacings {}
@@ -603,7 +674,11 @@ set ring_or [odb_inst [get_cells $clock_control.u_ring_test_mux.u_or]]
 set ring_clock_net [[$ring_or findITerm Y] getNet]
 set ring_pins [all_registers -clock_pins -clock ring_clk]
 lassign [arrival_range $ring_pins] ring_low ring_high
-set ring_steps [expr {max(0, round(($core_middle - ($ring_low + $ring_high) / 2) / $delay_step))}]
+# The ring's chain drives all its registers from one net, where a step
+# takes a different time than in the core tree, so it has its own cell and
+# step (an LVT step of 22 ps in the core read 17 ps here).
+set delay_buffer $ring_delay_buffer
+set ring_steps [expr {max(0, round(($core_middle - ($ring_low + $ring_high) / 2) / $ring_delay_step))}]
 if {$ring_steps} {
   set loads [lmap iterm [$ring_clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   insert_delay $ring_clock_net $loads $ring_steps

@@ -5,7 +5,7 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/settings/finish.tcl
 source $flow_dir/settings/eco.tcl
 
-set input_db $output_dir/6_final.odb
+set input_db $output_dir/6_1_leakage.odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl

@@ -30,13 +30,25 @@ set clock_buffers [list BUFx4_ASAP7_75t_$clock_tag BUFx8_ASAP7_75t_$clock_tag BU
 set macro_clock_levels_up 2
 set macro_clock_driver BUFx12f_ASAP7_75t_$clock_tag
 
+# far sinks: a buffer for a register this far from its leaf, in um
+set far_sink_distance 60.0
+set far_sink_segment 40.0
+set far_sink_buffer BUFx8_ASAP7_75t_$clock_tag
+set far_sink_masters $port_register_masters
+
 # scan chains ordered by leaf, in um
 set scan_parent_penalty 10.0
 
 # latency balance
 set latency_window 60.0
-set delay_buffer BUFx12f_ASAP7_75t_$clock_tag
-set delay_step 16.0
+# The delay buffers only add delay, so they are LVT: at the slow corner an
+# SLVT BUFx12f leaks 0.49 uW and the LVT one 0.077 uW. One LVT step is about
+# 22 ps there (the balance's passes in a tree-stage trial on r21's placement
+# ended on the same window as 16 ps SLVT steps).
+set delay_buffer BUFx12f_ASAP7_75t_L
+set delay_step 22.0
+set ring_delay_buffer BUFx12f_ASAP7_75t_$clock_tag
+set ring_delay_step 16.0
 
 # Nets above this many sinks form the trunk. They get twice the spacing at
 # the layer's own width, because wires of twice the width left RECTONLY

@@ -14,3 +14,13 @@ set eco_reroute_cells {
   {g_link\[0\].u_ingress.entry_sn\[6\]$_DFF_P_}
   {u_scoreboard_pipe.clear_row_q\[47\]$_DFF_P_}
 }
+
+# leakage recovery by threshold voltage: pairs of flavours, the setup slack
+# in ps that a cell needs at each try, and the setup slack that a moved cell
+# must keep, as room for the repair and rerouting that follow. On r22's
+# finish stage a second try at 40 ps moved 820 SLVT cells and 5,235 LVT ones,
+# and moved back 682 and 5,129 of them, so only one try is made.
+set leakage_steps {SL L L R}
+set leakage_thresholds {80}
+set leakage_setup_floor 20.0
+set leakage_max_reverts 6
