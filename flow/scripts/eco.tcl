@@ -35,7 +35,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+# No gate cloning: a clone gets a new net whose route the estimate can't
+# foresee. On r22's finish stage after leakage recovery, the one clone that
+# the repair made (an inverter taking 14 of its original's loads) read +8.7
+# ps before routing and -27 ps after it.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose
 set hold_cells_inserted [bulk_hold_fix $eco_hold_margin 1 $eco_max_displacement eco_hold 0]
 puts "hold delay cells: $hold_cells_inserted"
 
