@@ -23,9 +23,17 @@ set report $output_dir/reports/7_eco.rpt
 file delete $report
 report_slack eco_before $report
 
+# A cell's outline: its master without the threshold-voltage flavour. A swap
+# between flavours keeps the outline and the pins, so it moves no wire: a
+# cell counts as changed only where its outline changed. On r22's finish
+# stage after leakage recovery, rerouting around the repair's Vt swaps took
+# 8 ps of the 8.5 that the repair had reached.
+proc outline {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {}]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [outline [$inst getMaster]]
 }
 
 # edits
@@ -48,7 +56,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [outline [$inst getMaster]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
