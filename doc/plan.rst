@@ -503,7 +503,11 @@ and only these registers are clocked:
 
 Idle standard-cell power must stay at or below 15% of full-load power at high
 rate. The idle power script measures both on the idle and full-load windows
-that the workload run marks.
+that the workload run marks, at the slow corner (SS, 0.63 V, 100 C), where the
+targets stand, and at the typical corner, and judges both. At the slow corner
+leakage is most of the idle power, so the flow moves cells with setup slack to
+spare to a slower threshold voltage after routing, and the tree's delay
+buffers are LVT.
 
 Resets
 ------

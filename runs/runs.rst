@@ -139,10 +139,19 @@ Runs
      - 0
      - 0 (drc passes)
      - 11,532 without macros (signoff figure cell_area_um2)
+   * - r23 make signoff, clean checkout, SIGNOFF PASS
+     - 0438d17, ECO stage from 58c90a6, pending emptied at d88d7ff
+     - ECO stage, GDS, signoff run and project checks
+     - +6.2 (SS, signoff)
+     - 0
+     - +4.7 (FF, signoff)
+     - 0
+     - 0 (drc passes)
+     - 11,519 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout
 (rNN_routed.png). From r20 on the pictures are drawn by ``make images``: the
 floorplan of the routed block (floorplan.png) and the tree stage
 (clock_tree_rNN.png). runs/signoff.csv holds the main figures of the last
-recorded sign-off run (r21), written by ``signoff run --record``.
+recorded sign-off run (r23), written by ``signoff run --record``.

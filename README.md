@@ -12,7 +12,7 @@ low). It is built with NUM_SESSIONS = 24 (three scoreboard and three
 descriptor SRAMs), the setting whose synthesized size lies nearest the
 specification's 48,000 logic cells (runs/r01_sizing.rst).
 
-![floorplan of the routed block, run r21: the SRAM row on the north edge, cell density, and the port groups on each side](runs/floorplan.png)
+![floorplan of the routed block, run r23: the SRAM row on the north edge, cell density, and the port groups on each side](runs/floorplan.png)
 
 The specification is doc/plan.rst with doc/interface.rst, the review table is
 doc/design_review.rst, the protocol models are described in doc/models.rst,
@@ -20,43 +20,36 @@ and the integration notes are in doc/integration.rst.
 
 ## Status
 
-Not signed off. The figures below come from run r21 unless the table names
-another: `make signoff` in a fresh clone of commit 476797a with build/
-empty, whose ECO stage ran again at 601d5b8 after its first attempt stopped
-in global routing (runs/r21_signoff.rst). r22 ran the ECO stage of 96074b0,
-which repairs setup to a 5 ps margin, on a copy of r21's finish stage, with a
-complete `signoff run` after it (runs/r22_eco_margin.rst). The RTL, frozen
-with the outline, has two later changes, each with its reason in doc/plan.rst
-(RTL freeze).
-
-r21 ended SIGNOFF FAIL with 26 checks passed: setup missed by 0.45 ps on one
-endpoint in mode high at SS, and one register's clock slew (rate_busy, 82.8
-ps against 60 at TT), which the tree left on a 91 um unbuffered wire. r22
-passes setup (+9.9 ps) and hold (+2.1 ps) in every mode and corner, mode
-shift included, and 27 checks; the clock slew of rate_busy is the one open
-item (signoff/pending). Electrical, IR drop, DRC, LVS, equivalence, the RTL
-comparison, crossings, gate simulation, power, mutants and coverage pass in
-both runs. The project's skew target, open since r18, now passes (67.7 ps
-against 80).
+Signed off: SIGNOFF PASS in modes high, low and shift at SS, TT and FF, with
+28 checks passed, from one `make signoff` in a fresh clone with build/ empty
+(run r23, runs/r23_signoff.rst). The run started at commit 0438d17; while it
+ran, the clone took 211663f and 58c90a6 (ECO script only) before the ECO
+stage began, and d88d7ff (signoff/pending emptied) before `signoff run`
+began. No stage that had already run reads a file those commits change, and
+`make flow-backend` in the clone afterwards redid no stage, so the figures
+below are those of d88d7ff's flow; later commits change only documents and
+records. The project's own checks in `make signoff` all passed. The RTL,
+frozen with the outline, has two later changes, each with its reason in
+doc/plan.rst (RTL freeze).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | signoff goals, r21 | 476797a |
-| verdict latency, uncontended | <= 8 cycles | within 8 in every run (assertion in every run) | bench, all runs, r21 | 476797a |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants, r21 | 476797a |
-| coverage of lines and branches | >= 90% | 98.6% and 97.7%, no exclusion | signoff coverage, r21 | 476797a |
-| setup slack, every mode and corner, routed | >= 0 | +9.9 ps (r22); r21 missed by 0.45 ps on 1 endpoint in mode high at SS | signoff slack, r22 | 96074b0 |
-| hold slack, every mode and corner, routed | >= 0 | +2.1 ps (r21 and r22) | signoff slack, r22 | 96074b0 |
-| clock slew at sinks | <= 60 ps at TT | 82.8 ps at rate_busy (open), 1 of 15,924 pins | signoff clocks, r21 | 601d5b8 |
-| insertion delay, each PLL pin to every sink | <= 420 ps | 378.4 ps (high), 388.5 ps (low), extracted | check-clock on 7_eco, r21 | 601d5b8 |
-| clock skew, modes high and low | <= 80 ps | 67.7 ps in both; SRAM clock pins at 317.8 to 341.2 ps | check-clock on 7_eco, r21 | 601d5b8 |
-| idle standard-cell power / full load, mode high | <= 15% | 6.20% (22.7 mW full load, 1.41 mW idle, typical corner, extracted) | check-power on 7_eco, r21 | 601d5b8 |
-| SLVT share of cells | <= 28% | 13.22% | check-slvt on 7_eco, r21 | 601d5b8 |
-| static IR drop per rail | <= 2.5% | 1.74% on the worse rail (12.2 mV) | signoff ir, r21 | 601d5b8 |
-| utilization at floorplan | 54% | 53.98% (57.85% after the tree, repair and ECO) | check-utilization on 7_eco, r21 | 601d5b8 |
-| scan chain length | <= 300 flops | 286 (56 chains); shift simulation passes on the routed netlist | check-scan on 7_eco, r21 | 601d5b8 |
-| shortest core_clk pulse in rate switches | >= 555 ps | 555 ps (the mac_clk low phase) | check-switching, r21 | 476797a |
-| control outputs known after reset (four-state) | no X | pass | check-xcheck, r21 | 476797a |
+| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | signoff goals, r23 | d88d7ff |
+| verdict latency, uncontended | <= 8 cycles | within 8 in every run (assertion in every run) | bench, all runs, r23 | d88d7ff |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants, r23 | d88d7ff |
+| coverage of lines and branches | >= 90% | 98.6% and 97.7%, no exclusion | signoff coverage, r23 | d88d7ff |
+| setup slack, every mode and corner, routed | >= 0 | +6.2 ps (mode high, SS) | signoff slack, r23 | d88d7ff |
+| hold slack, every mode and corner, routed | >= 0 | +4.7 ps (FF) | signoff slack, r23 | d88d7ff |
+| clock slew at sinks | <= 60 ps at TT | 40.7 ps, 0 of 15,924 pins over (rate_busy: 27.7 ps, was 82.8 in r21) | signoff clocks, r23 | d88d7ff |
+| insertion delay, each PLL pin to every sink | <= 420 ps | 376.7 ps (high), 384.9 ps (low), extracted | check-clock on 7_eco, r23 | d88d7ff |
+| clock skew, modes high and low | <= 80 ps | 66.6 ps in both; SRAM clock pins at 312.0 to 343.2 ps | check-clock on 7_eco, r23 | d88d7ff |
+| idle standard-cell power / full load, mode high | <= 15% | 13.27% at SS (2.55 mW idle, 19.2 mW full load); 5.69% at TT (1.22 of 21.4 mW); extracted | check-power on 7_eco, r23 | d88d7ff |
+| SLVT share of cells | <= 28% | 6.40% | check-slvt on 7_eco, r23 | d88d7ff |
+| static IR drop per rail | <= 2.5% | 1.74% on the worse rail (12.2 mV) | signoff ir, r23 | d88d7ff |
+| utilization at floorplan | 54% | 53.98% (57.80% after the tree, repair and ECO) | check-utilization on 7_eco, r23 | d88d7ff |
+| scan chain length | <= 300 flops | 286 (56 chains); shift simulation passes on the routed netlist | check-scan on 7_eco, r23 | d88d7ff |
+| shortest core_clk pulse in rate switches | >= 555 ps | 555 ps (the mac_clk low phase) | check-switching, r23 | d88d7ff |
+| control outputs known after reset (four-state) | no X | pass | check-xcheck, r23 | d88d7ff |
 
 Closed: the specification, review table and models; the full RTL at 24
 sessions, frozen at 1b87053 with the outline fixed (die 197.640 x 131.760 um,
@@ -67,32 +60,43 @@ reference model and testbench (twelve runs, all passing, with every model
 counterexample as a directed case, and an export-merge check that follows the
 interface's rule rather than a window of edges); mutants and coverage, both in
 CI; the switching, four-state, session-count and scan shift simulations; the
-constraints of the three modes; the flow to GDS with its ECO stage, rebuilt in
-one `make signoff` from a clean checkout (r21, one restart of the ECO stage);
-the hand-off views (`make views`, built outside CI at f55dd45 on r18's
-layout, not rebuilt since); the project's own checks in `make signoff`; the CI
-checks (14 minutes 53 seconds on a clean clone at a5ed8a1).
+constraints of the three modes; the flow to GDS with its leakage and ECO
+stages; sign-off (r23); the project's own checks in `make signoff`; the CI
+checks (see Building and testing).
 
-Closed since r19: hold in mode shift, which r19 failed by 4.7 ps on 72 link
-data inputs because OpenROAD credits 8 to 11 ps of reconvergence pessimism on
-port paths that sign-off does not, and which the flow's hold repair now
-allows for; skew, which fell from 89.1 ps to 67.7 ps once each SRAM got a
-buffer at its clock pins on a repeated branch; and the hold repair's delay
-cells, which fell from 9,168 to 3,286 after the tree once the tree stage
-ordered each scan chain by clock leaf (runs/r20_flow.rst, runs/r21_signoff.rst).
+Closed in r23:
+- Clock slew: the tree stage gives a register more than 60 um from its leaf
+  a buffer halfway to it, fed from the net above the leaf, so it keeps its
+  neighbours' depth (rate_busy and four oldest_address registers).
+- Idle power at the slow corner: check-power judges the ratio at SS as well as
+  TT. r22 read 16.47% at SS, over the limit, since leakage is most of the idle
+  power there. The balance's delay buffers are now LVT, and a leakage stage
+  (6_1_leakage) moves cells with 80 ps of setup slack to a slower flavour of
+  the same outline before the ECO: 13.27% at SS in r23.
+- The ECO repairs without gate cloning, and a Vt swap no longer sends a
+  cell's nets to be routed again (runs/r23_signoff.rst gives the miss that
+  showed each).
+- The exceptions: `make report-exceptions` lists each exception command with
+  its written reason and the endpoints it covers. The shift mode's reset
+  exception covers 5,368 of the 6,010 endpoints (89%); sign-off counts each
+  with its hold twin, 12,020 in all (runs/r23_signoff.rst).
 
-Open, as listed in signoff/pending: the clock slew of rate_busy (82.8 ps
-against 60 at TT), which the tree builder clustered with registers 91 um
-away. r21's setup miss (-0.45 ps), lost when the ECO stage's changed nets were
-routed again, passes in r22 with the stage's 5 ps margin, but no single
-`make signoff` has yet run with that margin.
-Every timing figure rests on the SRAMs' typical-only models, so paths through
-them are estimates. Against core_scan_clk the flow's own timing reads some
-ring_out_data ports under its 8 ps hold margin (two in r21, ten in r20),
-which sign-off passes; the repair lists them and
-cannot put a cell in front of an output port. The
-ordered chains carry about 27,000 um more wire than the chains stitched by
-location.
+Open, noticed and left alone:
+- The hand-off views (`make views`) were built at f55dd45 on r18's layout
+  and not rebuilt on r23's.
+- In the session that makes the leakage swaps, OpenROAD's worst setup slack
+  read -5,404 ps after the last step on r22's database, while the written
+  database read +0.61 ps afresh. The cause was not found; the ECO therefore
+  times the stage's result in a session of its own, and sign-off judges it.
+- Every timing figure rests on the SRAMs' typical-only models, so paths
+  through them are estimates.
+- Against core_scan_clk the flow's own timing reads a few ring_out_data ports
+  under its 8 ps hold margin, which sign-off passes; the repair lists them and
+  cannot put a cell in front of an output port.
+- The ordered scan chains carry about 27,000 um more wire than chains
+  stitched by location.
+- Sign-off counts 40 exceptions where the mode files hold 28 commands; how it
+  counts them was not found.
 
 Mutant survivors (signoff --only mutants, at 9b7d46b): 29 of 30 caught, 17
 of 20 in control logic. For each of the four that survive a directed case was
@@ -148,11 +152,12 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench` | the testbench, every run, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place` | synthesis, scan, floorplan, power grid and placement, with timing reports per mode |
-| `make flow-backend` | the rest of the flow to GDS: clock tree, timing repair, global and detailed route, fill and extraction, ECO |
+| `make flow-backend` | the rest of the flow to GDS: clock tree, timing repair, global and detailed route, fill and extraction, leakage recovery, ECO |
 | `make signoff` | everything from a clean checkout: the flow to GDS, `signoff run` in full, and the project's own checks (`check-clock`, `check-slvt`, `check-utilization`, `check-power`, `check-scan`, `check-switching`, `check-xcheck`); hours, outside CI |
 | `make views` | hand-off views of the routed block (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode), outside CI |
 | `make images` | the floorplan picture (runs/floorplan.png) and the clock-tree picture of the tree stage |
 | `make report-hold-classes` | the tree stage's hold delay cells by class |
+| `make report-exceptions` | each timing exception of the three modes, with its reason and the endpoints it covers |
 
 Make `build/` a link to a folder outside the checkout before long runs. Each
 flow stage is redone when the content of its inputs changes. Results repeat
@@ -160,4 +165,4 @@ exactly only at a fixed thread count, so the counts are set in the Makefile
 and flow/backend.mk: 8 for the flow, 14 for detailed routing and 10 for the
 ECO stage. When the ECO's router stops on a pin without access (DRT-1231), the
 stage lists the cell in build/flow/eco_stuck_cells.txt and runs again from the
-finish stage with that cell's nets routed anew.
+leakage stage's database with that cell's nets routed anew.
