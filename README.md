@@ -61,8 +61,10 @@ counterexample as a directed case, and an export-merge check that follows the
 interface's rule rather than a window of edges); mutants and coverage, both in
 CI; the switching, four-state, session-count and scan shift simulations; the
 constraints of the three modes; the flow to GDS with its leakage and ECO
-stages; sign-off (r23); the project's own checks in `make signoff`; the CI
-checks (see Building and testing).
+stages; sign-off (r23); the hand-off views (`make views`, outside CI, built
+on r23's layout in the run's clone at d412c64 in 212 s); the project's own
+checks in `make signoff`; the CI checks (15 minutes 4 seconds on a clean
+clone at d412c64).
 
 Closed in r23:
 - Clock slew: the tree stage gives a register more than 60 um from its leaf
@@ -82,8 +84,6 @@ Closed in r23:
   with its hold twin, 12,020 in all (runs/r23_signoff.rst).
 
 Open, noticed and left alone:
-- The hand-off views (`make views`) were built at f55dd45 on r18's layout
-  and not rebuilt on r23's.
 - In the session that makes the leakage swaps, OpenROAD's worst setup slack
   read -5,404 ps after the last step on r22's database, while the written
   database read +0.61 ps afresh. The cause was not found; the ECO therefore
