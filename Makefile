@@ -35,7 +35,8 @@ ci: bench-signoff sessions flow-ci early check-floorplan check-floorplan-selftes
 # Full sign-off from the sources: the layout to GDS with its ECO, the
 # command, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
-SIGNOFF_CHECKS = check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck
+SIGNOFF_CHECKS = check-clock check-slvt check-utilization check-power check-scan check-switching \
+	check-switching-netlist check-xcheck
 
 SIGNOFF_JOBS = 8
 

@@ -2,9 +2,12 @@ Murten-ROB integration notes
 ============================
 
 Murten-ROB is delivered as one hard block for the Wi-Fi 7 client SoC. These
-notes cover what the chip must provide around it. Port behaviour, formats and
-registers are specified in the Murten-ROB interface, and the design itself in
-the Murten-ROB specification.
+notes cover what the chip must provide around it and what the released block
+measures. Port behaviour, formats and registers are specified in the
+Murten-ROB interface, and the design itself in the Murten-ROB specification.
+Release 1.0 is the layout of run r23 (NUM_SESSIONS = 24, 56 scan chains), and
+every measured figure below comes from that database unless another run is
+named.
 
 Clocks
 ------
@@ -41,9 +44,62 @@ on a divided clock.
 
 The block presents at most 420 ps of insertion delay from either PLL pin to
 every sink, with at most 80 ps of skew, in both modes. The clock trees of the
-link MACs should be balanced to the measured insertion delay given in the
-README. The port budgets count from the mean clock arrival at the port
-registers.
+link MACs should be balanced to the arrivals below. The port budgets count
+from the mean clock arrival at the port registers.
+
+Clock arrivals, from the PLL pin, on the extracted database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - point
+     - high, SS
+     - low, SS
+     - high, TT
+     - low, TT
+     - high, FF
+     - low, FF
+   * - mux output
+     - 72.8
+     - 81.0
+     - 51.2
+     - 56.8
+     - 39.5
+     - 43.6
+   * - root gate outputs
+     - 97.6 to 103.9
+     - 105.9 to 112.2
+     - 69.9 to 73.1
+     - 75.5 to 78.7
+     - 55.0 to 57.0
+     - 59.1 to 61.1
+   * - register clock pins
+     - 310.1 to 376.7
+     - 318.4 to 384.9
+     - 231.1 to 289.1
+     - 236.7 to 294.7
+     - 188.9 to 243.5
+     - 193.0 to 247.6
+   * - SRAM clock pins
+     - 312.0 to 334.9
+     - 320.2 to 343.2
+     - 232.4 to 253.4
+     - 238.0 to 259.0
+     - 189.0 to 209.6
+     - 193.1 to 213.7
+
+Times are in ps. The SS columns are the figures of check-clock (insertion
+376.7 ps in mode high and 384.9 ps in mode low, skew 66.6 ps in both). The TT
+and FF columns come from the same analysis with the other corner's Liberty
+and the same SPEF, run once for this table. Mode low is 8 ps later than mode
+high, which is the difference of the two pin-to-mux paths. The 16 flops of the
+mux synchronizers are clocked from the PLL pins through a buffer of their own
+(58.3 to 66.6 ps at SS) and have no synchronous path to the core, so they are
+not counted in the skew.
+
+The ring node runs on a tree of its own behind the ring test mux. Its latency
+is free in modes high and low, because ring_clk is asynchronous to the core.
 
 Resets
 ------
@@ -58,14 +114,35 @@ either reset is released. Release ring_rst_n first and keep core_rst_n low for
 at least 12 mac_clk cycles (13.3 ns) after that, which is up to 4 cycles for
 the mux to start core_clk and the shortest core reset of 8 core_clk cycles.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - both
+     - power-up. The mux flops, CLOCK_SELECT and the mux synchronizers are
+       cleared, and core_clk restarts on mac_clk within four mac_clk cycles
+       of the first release.
+   * - core_rst_n alone
+     - sessions, the match table, the core registers, queues and slot bits
+       are cleared, so descriptors waiting in the reorder rings are
+       discarded. The
+       ready and valid outputs fall as the reset is asserted, without waiting
+       for a clock edge. The clock select and the running clock are kept. The
+       ring keeps running, and requests to core registers return status 1.
+   * - ring_rst_n alone
+     - the ring node forgets a partial packet and keeps CLOCK_SELECT. The
+       core keeps running on its configuration.
+
 A core reset alone must last at least 8 cycles of the running core_clk, that is
 8.9 ns at high rate and 20 ns at low rate. Use 20 ns when the rate is not
 known. The core reset acts on core_clk edges, so it has no effect while
 core_clk is stopped. A ring reset alone needs no minimum length beyond a clean
 pulse, because its synchronizer holds the ring node in reset for two ring_clk
-edges after the release. Do not overlap
-the two resets outside power-up, because an overlap returns the mux to mac_clk,
-and core_clk stops if the MAC PLL is then off.
+edges after the release. Do not overlap the two resets outside power-up,
+because an overlap returns the mux to mac_clk, and core_clk stops if the MAC
+PLL is then off.
 
 Rate switch
 -----------
@@ -74,11 +151,17 @@ Software changes the rate through the ring. The procedure is:
 
 1. Make sure that the target PLL runs and that CLOCK_STATUS bit 3 (switch
    unfinished) is 0.
-2. Write CLOCK_SELECT (0 for mac_clk, 1 for sys_clk). The response comes back
-   once the block has drained its ports and changed the select.
+2. Write CLOCK_SELECT (0 for mac_clk, 1 for sys_clk). The block holds ready
+   low on all links, drains its ports, raises rate_busy and changes the
+   select. The ring response comes back once the select has changed.
 3. Poll CLOCK_STATUS until the enable bit of the new clock is 1 and bit 3 is 0.
    rate_busy falls RATE_PAUSE core_clk cycles after the new clock runs, and
    rate_high then shows the new rate.
+
+The link partners switch their own clocks while rate_busy is high. With
+RATE_PAUSE at its reset value of 64, rate_busy stayed high for 77 to 95
+core_clk cycles a switch in the switching simulation of the RTL
+(check-switching, run r23).
 
 If CLOCK_STATUS still reads 0 in bits [2:0] and 1 in bit 3 about 1 us after the
 response, the new PLL has not started. Write the old value back to
@@ -86,8 +169,8 @@ CLOCK_SELECT. The block then restarts on the old clock without a new drain and
 completes the switch there. A PLL that stops while it is the running clock can
 only be recovered by a power-up reset.
 
-Link partners
--------------
+Link partners and port timing
+-----------------------------
 
 Each link is a valid/ready port. valid, once high, stays high with the same
 data until the transfer, and ready does not depend on valid in the same cycle.
@@ -96,38 +179,46 @@ contention the partner samples it at the sixth edge after the transfer, and it
 never comes later than the eighth. The verdict has no backpressure, so the
 partner must take a pulse in any cycle.
 
-While rate_busy is high the partners switch their own clocks. All verdicts have
-been sent and ready is low on all links before rate_busy rises. In mode low
-only link 0 is served, and links 1 and 2 keep ready low.
+All verdicts have been sent and ready is low on all links before rate_busy
+rises. In mode low only link 0 is served, and links 1 and 2 keep ready low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - port
-     - high rate
-     - low rate
+     - mode high (mac_clk)
+     - mode low (sys_clk)
+     - mode shift (scan_clk)
    * - link valid and data, input delay
      - 500 ps
      - 45% of the period
+     - 4.0 ns
    * - link ready and verdict, output delay
      - 445 ps
      - 40.05% of the period
+     - 4.0 ns
    * - release data, output delay
      - 555 ps
      - 49.95% of the period
+     - 4.0 ns
    * - rel_tready, input delay
      - 500 ps
      - 45% of the period
+     - 4.0 ns
    * - bitmap and rate status, output delay
      - 445 ps
      - 40.05% of the period
+     - 4.0 ns
    * - ring, each way
+     - 4.0 ns
      - 4.0 ns
      - 4.0 ns
 
 The block is timed with its inputs driven by BUFx2_ASAP7_75t_R and its outputs
-loaded with 10 fF.
+loaded with 10 fF. Every port path meets these budgets at SS, TT and FF in all
+three modes (sign-off, run r23). The SDC files of the hand-off hold the same
+budgets.
 
 Release and bitmap ports
 ------------------------
@@ -156,47 +247,180 @@ Scan
 
 test_mode is static and set to 1 only for test. It puts all scanned registers
 on scan_clk and bypasses the reset synchronizers, so the tester drives the
-resets directly. scan_en at 1 shifts the chains. The number of chains
-(SCAN_CHAINS) is fixed at the first full-size synthesis, and no chain holds
-more than 300 flops. The scan flop has an inverting output, and the chain table
-written by the layout flow gives the inversion count of each chain. The clock
-mux flops, CLOCK_SELECT and the reset synchronizers are not in any chain.
+resets directly. scan_en at 1 shifts the chains. The block has 56 chains of at
+most 286 flops (check-scan, run r23). The scan flop has an inverting output,
+and the chain table that the layout flow writes (build/flow/scan_chains.list)
+gives the inversion count of each chain. The clock mux flops, CLOCK_SELECT and the reset
+synchronizers are not in any chain.
 
-Hand-off views
---------------
+Pins and outline
+----------------
 
-The views are built from the routed database by ``make views`` into
-build/views/.
+The die measures 197.640 x 131.760 um. Signal pins are on the west, east and
+south edges, and the north edge, along the SRAM row, has none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 12 50 26
 
-   * - view
-     - content
-   * - GDS
-     - layout of the block
-   * - LEF
-     - abstract with pins on M4 and M5 and supply pins on M8 and M9
-   * - Liberty
-     - one file per corner (SS and FF)
-   * - netlist
-     - final Verilog netlist with scan
-   * - SPEF
-     - one file per corner
-   * - SDC
-     - one file per mode (high, low, shift)
+   * - edge
+     - layer
+     - pins, north to south or west to east
+     - span
+   * - west
+     - M4
+     - link0, link1, link2 (303 pins)
+     - y = 12.0 to 128.7 um
+   * - east
+     - M4
+     - rel\_ (153 pins), then bm\_ (84 pins)
+     - y = 84.7 down to 5.1 um
+   * - south
+     - M5
+     - scan_in, scan_out, test_mode and scan_en to the west, the resets
+       and the four clocks at the centre, ring and rate pins to the east
+       (188 pins)
+     - x = 3.6 to 190.7 um
+   * - north
+     -
+     - none
+     -
 
-The two SRAM macros have a typical Liberty view only, so the block's timing
-views and all figures that rest on the macros are estimates.
+VDD and VSS are on M8 and M9 straps across the whole block, every 10.8 um,
+and the chip grid connects to the M9 shapes. Signals in the block use
+M1 to M7.
 
 Power
 -----
 
-For IR analysis each scoreboard macro (fakeregfile_128x64) is assumed to draw
-3.0 mW and each descriptor macro (fakeram_256x64) 2.5 mW, 22.0 mW for the eight
-macros at 32 sessions. The limit on static IR drop is 2.5% on each rail. In the
-chip this limit is shared between the levels, because the drop of the chip grid
-up to the block's M8 and M9 supply pins adds to the drop inside the block. The
-block's own figure is in the README, and the chip grid must stay within the
-rest.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, mode high
+     - SS
+     - TT
+     - source
+   * - standard cells, full load
+     - 19.2 mW
+     - 21.4 mW
+     - check-power
+   * - standard cells, idle
+     - 2.55 mW
+     - 1.22 mW
+     - check-power
+   * - idle over full load
+     - 13.27%
+     - 5.69%
+     - check-power
+   * - SRAMs (Liberty), full load
+     - 22.6 mW
+     - 22.6 mW
+     - check-power
+   * - SRAMs (Liberty), idle
+     - 0.77 mW
+     - 0.77 mW
+     - check-power
+   * - whole block, full load
+     -
+     - 53.4 mW
+     - sign-off power
+
+All figures are from run r23 on the extracted database. check-power takes
+register activity from the workload test of the RTL testbench (full load from
+3077 to 14187 ns, idle from 14364 to 16464 ns) and lets OpenSTA propagate it
+through the logic. Sign-off's figure takes its activity from a simulation of
+the netlist without cell delays over the same full-load window. It gives the
+SRAMs 39.2 mW, from their Liberty and the assumed macro power below
+together, and the standard cells 14.2 mW at TT, against the 21.4 mW of
+check-power. The gap between the two activity sources was not analysed. The
+SS corner of the kit runs at 0.63 V and 100 C, so leakage is most of the idle
+power there.
+
+For static IR analysis each scoreboard macro (fakeregfile_128x64) is assumed
+to draw 3.0 mW and each descriptor macro (fakeram_256x64) 2.5 mW, 16.5 mW for
+the six macros at 24 sessions. The worst static drop inside the block is
+1.74% (12.2 mV, VSS) and 1.58% (11.1 mV, VDD), both at scoreboard bank 2, with
+ideal supplies on the M9 pin shapes (sign-off ir, run r23). The limit of 2.5%
+on each rail is shared between the levels, because the drop of the chip grid
+up to the block's supply pins adds to the drop inside the block. The chip
+grid must therefore stay within about 0.76% at the block's pins.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into build/views/.
+The views of release 1.0 were built from run r23's database (build/flow/7_eco)
+in the clone that ran it. Views are built, not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - file
+     - corner or mode
+     - content
+   * - murten_rob.gds
+     -
+     - layout, with the two SRAM masters as empty cells
+   * - murten_rob.lef
+     -
+     - abstract, signal pins on M4 and M5, supply pins on M8 and M9
+   * - murten_rob.v
+     -
+     - netlist with scan, without fillers, taps and decaps
+   * - murten_rob_slow.lib
+     - SS, mode high
+     - timing model of the block
+   * - murten_rob_fast.lib
+     - FF, mode high
+     - timing model of the block
+   * - murten_rob_slow.spef
+     - SS
+     - parasitics
+   * - murten_rob_fast.spef
+     - FF
+     - parasitics
+   * - murten_rob_slow.sdf
+     - SS
+     - cell and interconnect delays for gate-level simulation
+   * - murten_rob_fast.sdf
+     - FF
+     - cell and interconnect delays for gate-level simulation
+   * - murten_rob_high.sdc, murten_rob_low.sdc, murten_rob_shift.sdc
+     - high, low, shift
+     - constraints of each mode, with common.tcl
+
+Each Liberty view is written in an OpenROAD session of its own, with one
+corner loaded, and from a copy of the mode's SDC without set_driving_cell, so
+that the driving cell is not counted into every arc. One set of extraction
+rules serves both corners, so the two SPEF files are the same.
+
+Estimates and open items
+------------------------
+
+The SRAMs (fakeram_256x64, fakeregfile_128x64) have a typical Liberty view
+only and no layout. The following figures rest on those models and are
+estimates:
+
+- setup and hold slack on every path to or from an SRAM pin, at SS and FF,
+- the arcs through the SRAMs in the block's Liberty views,
+- the SRAMs' share of the power figures and of the drop, which rests on the
+  assumed macro power above,
+- the SRAM clock pin arrivals, as far as they depend on the pins' load.
+
+Other items that are open or estimated:
+
+- Power takes its activity from simulations without cell delays, so glitch
+  power is left out. The gap between the two power figures above is open.
+- The clock arrivals at TT and FF in the table above were read once with the
+  project's clock report settings and are not a sign-off figure. Sign-off
+  judges clock slew, skew and insertion only at its own corners.
+- Sign-off counts 40 timing exceptions where the mode files hold 28
+  commands. ``make report-exceptions`` lists each command with its reason and
+  its endpoints.
+- The worst clock gate clock-pin slew read 54.3 ps at TT in the project's own
+  analysis (an input gate of link 1). Sign-off judges the register clock
+  pins (40.7 ps at most, limit 60 ps).
+- The tree's 2,200 SLVT BUFx12f buffers leak 1.08 mW at SS. Smaller tree
+  buffers cost 30 to 68 ps of insertion in trials.

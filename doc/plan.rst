@@ -978,6 +978,84 @@ added delay plus the amount by which the macro's clock pin trails the launching
 register. These buffers are placed in the channels. The SRAM outputs have 196
 ps of clock-to-output at -10% and need nothing.
 
+Released block
+~~~~~~~~~~~~~~
+
+The sizes and margins of release 1.0 follow from the block as built. Every
+figure in this section comes from run r23, the signed-off layout of the
+frozen RTL at 24 sessions.
+
+The outline is set by the cell area at floorplan. Synthesis and scan give
+10,556 um2 of standard cells (15,924 flops, 317 clock gates and 49,724 other
+cells), the 3,210 taps take 94 um2 and the six SRAMs 2,949 um2, 13,599 um2 in
+all. At 54% this needs 13,599 / 0.54 = 25,183 um2 of core, which as a 3:2
+rectangle measures 194.36 x 129.57 um. Rounded up to whole sites (3,600 x
+0.054 um) and rows (480 x 0.27 um), the core is 194.400 x 129.600 um (25,194
+um2, 53.98%). A margin of 1.62 um at the west and east edges and 1.08 um at the
+south and north edges gives the die of 197.640 x 131.760 um (26,041 um2). The
+tree, hold repair and the ECO add 963 um2 of cells, so the routed core is at
+57.80%.
+
+The clock budget is 120 ps from the pin to a root gate output and 290 ps below
+it. At SS the mux output is reached at 72.8 ps in mode high and 81.0 ps in mode
+low, and the root gate outputs at 97.6 to 112.2 ps. The registers lie between
+310.1 and 384.9 ps, so the latest sink leaves 35.1 ps of the 420 ps limit, and
+the skew of 66.6 ps leaves 13.4 ps of the 80 ps limit. The SRAM clock pins
+arrive 312.0 to 343.2 ps after the pins, inside the registers' window. Setup
+closes at +6.2 ps (mode high, SS) and hold at +4.7 ps (FF). The worst clock
+slew at a register is 40.7 ps at TT against 60 ps.
+
+The grid holds the static drop to 1.74% (12.2 mV on VSS, at scoreboard bank
+2), with the assumed 3.0 mW for each scoreboard macro and 2.5 mW for each
+descriptor macro. That leaves 0.76% of the 2.5% limit to the chip grid up to
+the block's pins.
+
+The chains hold 15,705 flops on the core tree and 178 on the ring tree. The
+formula under Test gives ceil(15,705 / 300) + ceil(178 / 300) + 2 = 56 chains.
+The 55 core chains hold 285 or 286 flops and the ring chain 178, against the
+limit of 300.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - figure
+     - limit or plan
+     - released
+     - margin
+   * - utilization at floorplan
+     - 54%
+     - 53.98%
+     - 0.02 point
+   * - insertion delay, latest sink (mode low, SS)
+     - 420 ps
+     - 384.9 ps
+     - 35.1 ps
+   * - root gate output (mode low, SS)
+     - 120 ps
+     - 112.2 ps
+     - 7.8 ps
+   * - skew (modes high and low, SS)
+     - 80 ps
+     - 66.6 ps
+     - 13.4 ps
+   * - setup slack (mode high, SS)
+     - 0 ps
+     - +6.2 ps
+     - 6.2 ps
+   * - hold slack (FF)
+     - 0 ps
+     - +4.7 ps
+     - 4.7 ps
+   * - static IR drop, worse rail
+     - 2.5%
+     - 1.74%
+     - 0.76 point
+   * - longest scan chain
+     - 300 flops
+     - 286 flops
+     - 14 flops
+
 Models
 ------
 

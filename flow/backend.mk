@@ -21,7 +21,7 @@ BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/b
 	$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 
 .PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-eco-attempt flow-backend views \
-	check-clock check-slvt check-utilization check-power check-scan check-switching check-xcheck report-hold-classes \
+	check-clock check-slvt check-utilization check-power check-scan check-switching check-switching-netlist check-xcheck report-hold-classes \
 	report-exceptions
 
 # clock tree
@@ -128,7 +128,7 @@ VIEW_DB = $(FLOW_OUT)/$(VIEW_STAGE).odb
 VIEW_CORNERS = slow fast
 VIEW_MODES = high low shift
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach view,lib spef sdf,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).$(view))) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/common.tcl
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_OUT)/$(VIEW_STAGE).gds
@@ -150,6 +150,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_DB)
 	$(VIEWS_DIR)/model/$(DESIGN_NAME)_high.sdc
 	$(call flow_run,views_$*,env VIEW_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
 		VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN_NAME)_high.sdc $(FLOW_OPENROAD) flow/scripts/views.tcl)
+
+# SDF for gate-level simulation, from the same SPEF, one session a corner
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdf: $(VIEW_DB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef flow/scripts/sdf.tcl
+	$(call flow_run,sdf_$*,env VIEW_DB=$(VIEW_DB) VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
+		VIEW_SDF=$@ $(FLOW_OPENROAD) flow/scripts/sdf.tcl)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/murten_rob_%.sdc
 	@mkdir -p $(@D)
@@ -202,3 +207,26 @@ check-switching:
 
 check-xcheck:
 	tb/xcheck.sh
+
+# rate switching on the routed netlist with the SDF of each corner, and the
+# two short-phase faults at SS, which must fail; the four runs go side by side
+SWITCH_NETLIST_VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_slow.sdf \
+	$(VIEWS_DIR)/$(DESIGN_NAME)_fast.sdf
+
+check-switching-netlist: $(SWITCH_NETLIST_VIEWS)
+	@mkdir -p build/switch_netlist
+	@SWITCH_VIEWS=$(VIEWS_DIR) tb/switch_netlist.sh slow > build/switch_netlist/slow.log 2>&1 & \
+	SWITCH_VIEWS=$(VIEWS_DIR) tb/switch_netlist.sh fast > build/switch_netlist/fast.log 2>&1 & \
+	SWITCH_VIEWS=$(VIEWS_DIR) FAULT=short_phase tb/switch_netlist.sh slow > build/switch_netlist/fault_switch.log 2>&1 & \
+	SWITCH_VIEWS=$(VIEWS_DIR) FAULT=short_phase_steady tb/switch_netlist.sh slow > build/switch_netlist/fault_steady.log 2>&1 & \
+	wait; status=0; \
+	for run in slow fast; do \
+	  echo "== $$run"; grep -E '^(ERROR|FIGURE|PASS|FAIL)|took' build/switch_netlist/$$run.log; \
+	  tail -n 1 build/switch_netlist/$$run.log | grep -qx PASS || status=1; \
+	done; \
+	for run in fault_switch:to_sys fault_steady:steady_mac; do \
+	  log=build/switch_netlist/$${run%%:*}.log; \
+	  echo "== $${run%%:*} (must fail at the mux in window $${run#*:})"; grep -E '^ERROR .*phase|^(PASS|FAIL)$$' $$log; \
+	  grep -qE "^ERROR .* phase of [0-9]+ ps at probe mux in window $${run#*:}," $$log || status=1; \
+	done; \
+	exit $$status

@@ -24,7 +24,8 @@ iverilog -g2012 -o "$out/switch.vvp" -s switch_tb $sources > "$out/build.log" 2>
   fail "compile failed, see $out/build.log"
 }
 
-# FAULT=short_phase or FAULT=drop_descriptor makes the bench inject a fault that must fail the run
+# FAULT=short_phase (during a switch), FAULT=short_phase_steady (with mac_clk steady) or
+# FAULT=drop_descriptor makes the bench inject a fault that must fail the run
 plusargs=
 [ -n "$FAULT" ] && plusargs="+fault=$FAULT"
 timeout 300 vvp -n "$out/switch.vvp" $plusargs > "$out/run.log" 2>&1

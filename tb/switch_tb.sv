@@ -23,6 +23,28 @@ module switch_tb;
   localparam int SOURCE_MAC = 1;
   localparam int SOURCE_SYS = 2;
 
+  // phase windows
+  localparam int WINDOWS = 4;
+  localparam int STEADY_MAC = 0;
+  localparam int STEADY_SYS = 1;
+  localparam int TO_MAC = 2;
+  localparam int TO_SYS = 3;
+  localparam int PHASE_BINS = 4096;
+  localparam int PHASE_MARGIN_PS = 5;
+
+`ifdef NETLIST
+  // The routed tree delays every register clock by a few hundred ps, so the
+  // link partners sample and drive late in the cycle, and the ring master in
+  // the middle of its cycle.
+  localparam realtime CORE_STEP = 0.6;
+  localparam realtime RING_STEP = 5.0;
+  localparam int PROBES = 3;
+`else
+  localparam realtime CORE_STEP = 0.05;
+  localparam realtime RING_STEP = 0.05;
+  localparam int PROBES = 1;
+`endif
+
   // clocks
   logic mac_clk;
   logic sys_clk;
@@ -157,7 +179,11 @@ module switch_tb;
 
   // the clock mux output is watched directly, which only this script does
   logic core_clk;
+`ifdef NETLIST
+  assign core_clk = `CORE_MUX_OUT;
+`else
   assign core_clk = dut.u_clock_control.u_core_mux.core_clk;
+`endif
 
   // run state
   string  fault;
@@ -211,8 +237,10 @@ module switch_tb;
       end
       if (phase_ps < PULSE_LIMIT_PS) begin
         short_pulses++;
+`ifndef NETLIST
         fail($sformatf("core_clk %s phase of %0d ps ending here, below %0d ps", core_clk ? "low" : "high", phase_ps,
                        PULSE_LIMIT_PS));
+`endif
       end
     end
     if (core_clk === 1'b1) core_edges++;
@@ -220,13 +248,85 @@ module switch_tb;
     last_edge_time = $realtime;
   end
 
+  // Phases by window at each probe. On the netlist, a switch is judged
+  // against the same path's phases without a switch, which include the duty
+  // cycle distortion of the mux and the tree.
+  int      window;
+  realtime probe_edge_time [PROBES];
+  logic    probe_value [PROBES];
+  int      window_min [PROBES][WINDOWS][2];
+  int      window_count [PROBES][WINDOWS][2];
+  int      phase_histogram [PROBES * WINDOWS * 2][PHASE_BINS];
+
+  initial begin
+    window = TO_MAC;
+    for (int p = 0; p < PROBES; p++) begin
+      probe_value[p] = 1'bx;
+      for (int w = 0; w < WINDOWS; w++) begin
+        window_min[p][w][0] = 1 << 30;
+        window_min[p][w][1] = 1 << 30;
+      end
+    end
+  end
+
+  task automatic take_probe_edge(input int probe, input logic value);
+    int phase;
+    int low;
+    if ((value === 1'b0 || value === 1'b1) && (probe_value[probe] === 1'b0 || probe_value[probe] === 1'b1) &&
+        value !== probe_value[probe]) begin
+      phase = $rtoi(($realtime - probe_edge_time[probe]) * 1000.0 + 0.5);
+      low = value ? 1 : 0;
+      window_count[probe][window][low]++;
+      if (phase < window_min[probe][window][low]) window_min[probe][window][low] = phase;
+      if (phase < PHASE_BINS) phase_histogram[(probe * WINDOWS + window) * 2 + low][phase]++;
+    end
+    if (value !== probe_value[probe]) probe_edge_time[probe] = $realtime;
+    probe_value[probe] = value;
+  endtask
+
+  function automatic int usual_phase(input int probe, input int w, input int low);
+    int row;
+    int best;
+    row = (probe * WINDOWS + w) * 2 + low;
+    best = 0;
+    for (int phase = 1; phase < PHASE_BINS; phase++)
+      if (phase_histogram[row][phase] > phase_histogram[row][best]) best = phase;
+    return best;
+  endfunction
+
+  function automatic string probe_name(input int probe);
+    case (probe)
+      0: return "mux";
+      1: return "flop";
+      default: return "gated_flop";
+    endcase
+  endfunction
+
+  function automatic string window_name(input int w);
+    case (w)
+      STEADY_MAC: return "steady_mac";
+      STEADY_SYS: return "steady_sys";
+      TO_MAC: return "to_mac";
+      default: return "to_sys";
+    endcase
+  endfunction
+
+  always @(core_clk) take_probe_edge(0, core_clk);
+`ifdef NETLIST
+  always @(`FLOP_CLOCK) take_probe_edge(1, `FLOP_CLOCK);
+  always @(`GATED_FLOP_CLOCK) take_probe_edge(2, `GATED_FLOP_CLOCK);
+`endif
+
   // which source gave each rising edge of core_clk
   realtime mac_rise_time;
   realtime sys_rise_time;
   realtime core_rise_time;
 
+  int      core_rise_source;
+
   always @(posedge mac_clk) mac_rise_time = $realtime;
   always @(posedge sys_clk) sys_rise_time = $realtime;
+
 
   // link partners
   bit          traffic_on [3];
@@ -522,13 +622,27 @@ module switch_tb;
     end
   endtask
 
+  // On the netlist the mux output lags its inputs, so the source of a rising
+  // edge is the mux input that is high when the output rises.
+  task automatic take_core_rise();
+    core_rise_time = $realtime;
+`ifdef NETLIST
+    if (`CORE_MUX_MAC === 1'b1 && `CORE_MUX_SYS !== 1'b1) core_rise_source = SOURCE_MAC;
+    else if (`CORE_MUX_SYS === 1'b1 && `CORE_MUX_MAC !== 1'b1) core_rise_source = SOURCE_SYS;
+    else core_rise_source = SOURCE_NONE;
+`else
+    // coincident mac_clk and sys_clk edges cannot tell the source apart
+    if (core_rise_time == mac_rise_time && core_rise_time == sys_rise_time)
+      core_rise_source = high_seen ? SOURCE_MAC : SOURCE_SYS;
+    else if (core_rise_time == mac_rise_time) core_rise_source = SOURCE_MAC;
+    else if (core_rise_time == sys_rise_time) core_rise_source = SOURCE_SYS;
+    else core_rise_source = SOURCE_NONE;
+`endif
+  endtask
+
   task automatic track_rate();
     int source;
-    source = SOURCE_NONE;
-    // coincident mac_clk and sys_clk edges cannot tell the source apart
-    if (core_rise_time == mac_rise_time && core_rise_time == sys_rise_time) source = high_seen ? SOURCE_MAC : SOURCE_SYS;
-    else if (core_rise_time == mac_rise_time) source = SOURCE_MAC;
-    else if (core_rise_time == sys_rise_time) source = SOURCE_SYS;
+    source = core_rise_source;
 
     if (in_core_reset) begin
       if (source == SOURCE_SYS) reset_edges_sys++;
@@ -559,6 +673,7 @@ module switch_tb;
     end
     if (!busy_seen && busy_before) begin
       switches_done++;
+      window = high_seen ? STEADY_MAC : STEADY_SYS;
       $display("NOTE %0.3f ns: rate_busy fell after %0d cycles, %0d of them on the new clock, rate_high %b", $realtime,
                busy_cycles, new_edges, high_seen);
       if (new_edges < rate_pause)
@@ -598,8 +713,8 @@ module switch_tb;
   event core_stepped;
 
   always @(posedge core_clk) begin
-    core_rise_time = $realtime;
-    #0.05;
+    take_core_rise();
+    #CORE_STEP;
     if (!finished) core_step();
     ->core_stepped;
   end
@@ -660,7 +775,7 @@ module switch_tb;
   endtask
 
   always @(posedge ring_clk) begin
-    #0.05;
+    #RING_STEP;
     ring_step();
     ->ring_stepped;
   end
@@ -790,6 +905,7 @@ module switch_tb;
     end
     if (rate_busy !== 1'b0 || !ready_seen[0]) fail("the core did not leave the pause after the ring reset that withdrew the switch");
     expect_register(CLOCK_SELECT, {31'd0, current_low}, 32'h1, 2'd0);
+    window = current_low ? STEADY_SYS : STEADY_MAC;
   endtask
 
   task automatic write_select(input bit low, input bit settle, output bit stuck);
@@ -800,6 +916,13 @@ module switch_tb;
              fly_count[0] + fly_count[1] + fly_count[2]);
     done_count = switches_done;
     target_low = low;
+    window = low ? TO_SYS : TO_MAC;
+    // mac_clk runs on through the drain, so this short phase comes while the
+    // switch is under way
+    if (fault == "short_phase" && low && !fault_done) begin
+      short_phase_pending = 1;
+      fault_done = 1;
+    end
     stuck = 0;
     ring_access(WRITE, CLOCK_SELECT, {31'd0, low}, status, data);
     if (!answered) begin
@@ -839,6 +962,7 @@ module switch_tb;
     wait_ring(4);
     wait_cycles(40);
     monitor_on = 1;
+    window = STEADY_MAC;
     if (!ready_seen[0] || !ready_seen[1] || !ready_seen[2]) fail("a link ready is low after power-up");
     if (!high_seen || busy_seen) fail("power-up left rate_high low or rate_busy high");
   endtask
@@ -880,7 +1004,7 @@ module switch_tb;
     // high to low and back, every link offering a word in 30% of cycles
     set_traffic(1, 1, 1);
     wait_cycles(150);
-    if (fault == "short_phase") short_phase_pending = 1;
+    if (fault == "short_phase_steady") short_phase_pending = 1;
     wait_cycles(50);
     switch_rate(1);
     expect_register(CLOCK_STATUS, 32'h2, 32'h1F, 2'd0);
@@ -930,6 +1054,7 @@ module switch_tb;
     if (rate_busy !== 1'b1) fail("rate_busy is not high while the selected PLL is stopped");
     mark = switches_done;
     target_low = 0;
+    window = TO_MAC;
     write_register(CLOCK_SELECT, 32'd0);
     wait_switch(int'(mark), 5000);
     expect_register(CLOCK_STATUS, 32'h1, 32'h1F, 2'd0);
@@ -997,6 +1122,41 @@ module switch_tb;
              switches_done, min_high_ps, min_low_ps, short_pulses, PULSE_LIMIT_PS);
     $display("NOTE rate switches stuck under traffic and repeated with the links quiet %0d", switches_stuck);
     $display("FIGURE min_core_clk_pulse_ps %0d", min_high_ps < min_low_ps ? min_high_ps : min_low_ps);
+    for (int p = 0; p < PROBES; p++)
+      for (int w = 0; w < WINDOWS; w++)
+        if (window_count[p][w][0] == 0 || window_count[p][w][1] == 0)
+          $display("FIGURE phase_ps probe=%s window=%s high=none low=none phases=%0d", probe_name(p), window_name(w),
+                   window_count[p][w][0] + window_count[p][w][1]);
+        else
+          $display("FIGURE phase_ps probe=%s window=%s high=%0d low=%0d usual_high=%0d usual_low=%0d phases=%0d", probe_name(p),
+                   window_name(w), window_min[p][w][0], window_min[p][w][1], usual_phase(p, w, 0), usual_phase(p, w, 1),
+                   window_count[p][w][0] + window_count[p][w][1]);
+    // A switch is judged against the same path without a switch: at each
+    // probe, no phase while a switch is under way may be shorter than the
+    // shortest phase of the same level with mac_clk steady, less
+    // PHASE_MARGIN_PS for the mux's two input pins. With either clock steady,
+    // no phase at the mux or at the ungated register may be shorter than the
+    // usual phase of that window less the same margin; the gated register's
+    // steady windows hold the gate's own pauses and are not judged. A window
+    // without phases cannot be judged and fails.
+    for (int p = 0; p < PROBES; p++)
+      for (int w = 0; w < WINDOWS; w++)
+        for (int low = 0; low < 2; low++) begin
+          int limit;
+          string reference;
+          if (w == TO_MAC || w == TO_SYS) begin
+            limit = window_min[p][STEADY_MAC][low] - PHASE_MARGIN_PS;
+            reference = "the shortest with mac_clk steady";
+          end else begin
+            limit = usual_phase(p, w, low) - PHASE_MARGIN_PS;
+            reference = "the usual one of the window";
+          end
+          if (window_count[p][w][low] == 0)
+            fail($sformatf("no %s phase at probe %s in window %s", low ? "low" : "high", probe_name(p), window_name(w)));
+          else if ((w == TO_MAC || w == TO_SYS || p < 2) && window_min[p][w][low] < limit)
+            fail($sformatf("%s phase of %0d ps at probe %s in window %s, below %s less %0d ps", low ? "low" : "high",
+                           window_min[p][w][low], probe_name(p), window_name(w), reference, PHASE_MARGIN_PS));
+        end
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

@@ -153,8 +153,9 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place` | synthesis, scan, floorplan, power grid and placement, with timing reports per mode |
 | `make flow-backend` | the rest of the flow to GDS: clock tree, timing repair, global and detailed route, fill and extraction, leakage recovery, ECO |
-| `make signoff` | everything from a clean checkout: the flow to GDS, `signoff run` in full, and the project's own checks (`check-clock`, `check-slvt`, `check-utilization`, `check-power`, `check-scan`, `check-switching`, `check-xcheck`); hours, outside CI |
-| `make views` | hand-off views of the routed block (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode), outside CI |
+| `make signoff` | everything from a clean checkout: the flow to GDS, `signoff run` in full, and the project's own checks (`check-clock`, `check-slvt`, `check-utilization`, `check-power`, `check-scan`, `check-switching`, `check-switching-netlist`, `check-xcheck`); hours, outside CI |
+| `make views` | hand-off views of the routed block (GDS, LEF, Liberty, SPEF and SDF per corner, netlist, SDC per mode), outside CI |
+| `make check-switching-netlist` | the rate-switching simulation on the routed netlist with the SDF at SS and at FF, and its two faults, which must fail; builds the views it needs |
 | `make images` | the floorplan picture (runs/floorplan.png) and the clock-tree picture of the tree stage |
 | `make report-hold-classes` | the tree stage's hold delay cells by class |
 | `make report-exceptions` | each timing exception of the three modes, with its reason and the endpoints it covers |
