@@ -83,7 +83,9 @@ results of those tests are reported in the README.
      - The mux, its select and its synchronizers are reset only at power-up,
        by asynchronous flops outside the chains. The select is a ring
        register and the ring reads the mux enables.
-     - test=reset, switching simulation
+     - test=reset, switching simulation, and the same switching cases on
+       the routed netlist with the SDF at SS and FF
+       (check-switching-netlist)
    * - DR-8
      - At 40 sessions bank = session[4:3] puts session 32 in the rows of
        session 0, the 9-bit compare aliases them, and a 32-entry table does

@@ -5,9 +5,10 @@ Murten-ROB is delivered as one hard block for the Wi-Fi 7 client SoC. These
 notes cover what the chip must provide around it and what the released block
 measures. Port behaviour, formats and registers are specified in the
 Murten-ROB interface, and the design itself in the Murten-ROB specification.
-Release 1.0 is the layout of run r23 (NUM_SESSIONS = 24, 56 scan chains), and
-every measured figure below comes from that database unless another run is
-named.
+Release 1.0 is the layout of run r23 (NUM_SESSIONS = 24, 56 scan chains),
+built again from a clean clone as run r24 with the same figures, on which
+the release run passed (SIGNOFF PASS). Every measured figure below comes from
+that database unless another run is named.
 
 Clocks
 ------
@@ -162,6 +163,141 @@ The link partners switch their own clocks while rate_busy is high. With
 RATE_PAUSE at its reset value of 64, rate_busy stayed high for 77 to 95
 core_clk cycles a switch in the switching simulation of the RTL
 (check-switching, run r23).
+
+The same switching cases run on the routed netlist, with the delays of the
+hand-off SDF at SS and at FF (``make check-switching-netlist``, run r24). The
+bench measures the high and low phases of core_clk at the mux output, at the
+clock pin of a register behind no clock gate (rate_switch's settle_count[0])
+and at one behind a clock gate (link 0's input_data[0]), in four windows:
+mac_clk steady, sys_clk steady, and the two switches from the write of
+CLOCK_SELECT until rate_busy falls. The steady windows give the duty-cycle
+distortion of each path without a switch, so that a switch is judged against
+the same path.
+
+The results, in ps, at SS and at FF (run r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - probe
+     - window
+     - SS high
+     - SS low
+     - FF high
+     - FF low
+   * - mux output
+     - mac_clk steady
+     - 582
+     - 529
+     - 569
+     - 542
+   * - mux output
+     - sys_clk steady
+     - 1276
+     - 1224
+     - 1263
+     - 1237
+   * - mux output
+     - switch to sys_clk
+     - 582
+     - 529
+     - 569
+     - 542
+   * - mux output
+     - switch to mac_clk
+     - 582
+     - 529
+     - 569
+     - 542
+   * - settle_count[0] clock pin
+     - mac_clk steady
+     - 606
+     - 505
+     - 574
+     - 537
+   * - settle_count[0] clock pin
+     - sys_clk steady
+     - 1300
+     - 1200
+     - 1268
+     - 1232
+   * - settle_count[0] clock pin
+     - switch to sys_clk
+     - 606
+     - 505
+     - 574
+     - 537
+   * - settle_count[0] clock pin
+     - switch to mac_clk
+     - 606
+     - 505
+     - 574
+     - 537
+   * - input_data[0] clock pin (gated)
+     - mac_clk steady
+     - 601
+     - 510
+     - 577
+     - 534
+   * - input_data[0] clock pin (gated)
+     - sys_clk steady
+     - 1296
+     - 1204
+     - 1272
+     - 1228
+   * - input_data[0] clock pin (gated)
+     - switch to sys_clk
+     - 601
+     - 510
+     - 577
+     - 534
+   * - input_data[0] clock pin (gated)
+     - switch to mac_clk
+     - 601
+     - 510
+     - 577
+     - 534
+
+No phase during a switch is shorter than the shortest phase of the same level
+with mac_clk steady, at any probe and at either corner, so the switch itself
+adds no short pulse: the shortest phases while switching equal those of the
+steady mac_clk. The path does distort the duty cycle: at SS the mux output
+falls 26 ps later after its input than it rises, so mac_clk's 555 ps low
+phase reaches the mux output as 529 ps at SS and 542 ps at FF, and the
+ungated register's clock pin as 505 ps at SS and 537 ps at FF, with or
+without a switch. The gated register's steady windows
+also hold the pauses of its clock gate (its usual low phase at SS is 2,732
+ps) and are not judged.
+
+The nine switches of each run completed. With RATE_PAUSE at 64, rate_busy
+stayed high for 76 to 96 core_clk cycles, 64 to 67 of them on the new clock;
+the two switches made with RATE_PAUSE at 6 took 34 to 41 cycles. The bench's
+checks found no MPDU lost, duplicated or reordered in 1,831 transfers at SS
+and 1,816 at FF. A short mac_clk phase injected during a switch and one
+injected with mac_clk steady each fail the run, as they must.
+
+The run puts the SDF's delays into run-time copies of the netlist and the
+kit's cell models (tb/netlist_delays.py), since Icarus's own SDF annotation
+searches the flat netlist's 70,000 instances one by one and had not finished
+after 30 minutes. Each timed run took about 5 minutes. The copies differ from
+sign-off's view of the block in these ways:
+
+- every flop and latch starts at 0, and a plain flop keeps its state when its
+  clock settles from unknown to 0 or its data changes under a steady clock;
+  without this the registers that the design does not reset start unknown,
+  and the gates pass that on where the RTL's conditions do not,
+- there are no timing checks, so a setup or hold miss would show as a wrong
+  value, not as an unknown,
+- the wire delay at a register or clock gate clock pin is added to the
+  cell's output delay, so the cell samples at its pin without it (1.9 ps on
+  average over the 16,241 clock pins at SS, 16.5 ps at most, at a clock gate
+  of link 1),
+- the wire delays into the SRAM pins (up to 36.3 ps) and to the output ports
+  (up to 21.3 ps) are left out, and the SRAMs' clock-to-output delay is one
+  figure for all bits, the largest at SS and the smallest at FF,
+- a cell arc with conditions takes one delay for all of them, as Icarus's
+  own SDF annotation does.
 
 If CLOCK_STATUS still reads 0 in bits [2:0] and 1 in bit 3 about 1 us after the
 response, the new PLL has not started. Write the old value back to
@@ -350,51 +486,67 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into build/views/.
-The views of release 1.0 were built from run r23's database (build/flow/7_eco)
-in the clone that ran it. Views are built, not kept in the repository.
+The views of release 1.0 were built at commit 8c16353 from run r24's database
+(build/flow/7_eco), the closing layout of r23 rebuilt from a clean clone, in
+the clone that ran it; ``make views`` took 9 minutes 25 seconds there. Views
+are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 24 16 40 20
 
    * - file
      - corner or mode
      - content
+     - commit, run
    * - murten_rob.gds
      -
      - layout, with the two SRAM masters as empty cells
+     - 8c16353, r24
    * - murten_rob.lef
      -
      - abstract, signal pins on M4 and M5, supply pins on M8 and M9
+     - 8c16353, r24
    * - murten_rob.v
      -
      - netlist with scan, without fillers, taps and decaps
+     - 8c16353, r24
    * - murten_rob_slow.lib
      - SS, mode high
      - timing model of the block
+     - 8c16353, r24
    * - murten_rob_fast.lib
      - FF, mode high
      - timing model of the block
+     - 8c16353, r24
    * - murten_rob_slow.spef
      - SS
      - parasitics
+     - 8c16353, r24
    * - murten_rob_fast.spef
      - FF
      - parasitics
+     - 8c16353, r24
    * - murten_rob_slow.sdf
      - SS
      - cell and interconnect delays for gate-level simulation
+     - 8c16353, r24
    * - murten_rob_fast.sdf
      - FF
      - cell and interconnect delays for gate-level simulation
+     - 8c16353, r24
    * - murten_rob_high.sdc, murten_rob_low.sdc, murten_rob_shift.sdc
      - high, low, shift
      - constraints of each mode, with common.tcl
+     - 8c16353, r24
 
 Each Liberty view is written in an OpenROAD session of its own, with one
 corner loaded, and from a copy of the mode's SDC without set_driving_cell, so
 that the driving cell is not counted into every arc. One set of extraction
-rules serves both corners, so the two SPEF files are the same.
+rules serves both corners, so the two SPEF files are the same. Each SDF is
+written the same way, one corner a session, from that corner's SPEF and
+without the modes' constraints, since a mode's case analysis would leave the
+idle inputs of the clock mux without delays.
 
 Estimates and open items
 ------------------------
@@ -407,7 +559,9 @@ estimates:
 - the arcs through the SRAMs in the block's Liberty views,
 - the SRAMs' share of the power figures and of the drop, which rests on the
   assumed macro power above,
-- the SRAM clock pin arrivals, as far as they depend on the pins' load.
+- the SRAM clock pin arrivals, as far as they depend on the pins' load,
+- the SRAMs' clock-to-output delays in both SDF views, and so in the
+  switching run on the routed netlist.
 
 Other items that are open or estimated:
 

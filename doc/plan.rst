@@ -983,7 +983,8 @@ Released block
 
 The sizes and margins of release 1.0 follow from the block as built. Every
 figure in this section comes from run r23, the signed-off layout of the
-frozen RTL at 24 sessions.
+frozen RTL at 24 sessions; its rebuild from a clean clone, run r24, on which
+the release run passed, repeated each of them.
 
 The outline is set by the cell area at floorplan. Synthesis and scan give
 10,556 um2 of standard cells (15,924 flops, 317 clock gates and 49,724 other

@@ -148,10 +148,20 @@ Runs
      - 0
      - 0 (drc passes)
      - 11,519 without macros (signoff figure cell_area_um2)
+   * - r24 release 1.0: r23 rebuilt from a clean clone, views, netlist switching, release run SIGNOFF PASS
+     - 1a9937e (flow), 8c16353 (views, checks, release run)
+     - ECO stage, GDS, views, project checks and ``signoff run --release``
+     - +6.2 (SS, signoff)
+     - 0
+     - +4.7 (FF, signoff)
+     - 0
+     - 0 (drc passes)
+     - 11,519 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout
 (rNN_routed.png). From r20 on the pictures are drawn by ``make images``: the
 floorplan of the routed block (floorplan.png) and the tree stage
 (clock_tree_rNN.png). runs/signoff.csv holds the main figures of the last
-recorded sign-off run (r23), written by ``signoff run --record``.
+recorded sign-off run (r23), written by ``signoff run --record``; the
+release run of r24 compared its figures with it.

@@ -18,38 +18,46 @@ The specification is doc/plan.rst with doc/interface.rst, the review table is
 doc/design_review.rst, the protocol models are described in doc/models.rst,
 and the integration notes are in doc/integration.rst.
 
-## Status
+## Release 1.0
 
-Signed off: SIGNOFF PASS in modes high, low and shift at SS, TT and FF, with
-28 checks passed, from one `make signoff` in a fresh clone with build/ empty
-(run r23, runs/r23_signoff.rst). The run started at commit 0438d17; while it
-ran, the clone took 211663f and 58c90a6 (ECO script only) before the ECO
-stage began, and d88d7ff (signoff/pending emptied) before `signoff run`
-began. No stage that had already run reads a file those commits change, and
-`make flow-backend` in the clone afterwards redid no stage, so the figures
-below are those of d88d7ff's flow; later commits change only documents and
-records. The project's own checks in `make signoff` all passed. The RTL,
-frozen with the outline, has two later changes, each with its reason in
-doc/plan.rst (RTL freeze).
+Release 1.0 is tag v1.0. Its design, flow and checks are those of commit
+8c16353; the tagged commit adds only the records of the release run and the
+figures that come from it. `signoff run signoff/murten_rob.toml --release`,
+in which nothing may be open, ended SIGNOFF PASS (29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults) on the release database, in 44
+minutes 45 seconds (run r24, runs/r24_release.rst). That database is the
+closing layout of r23 (`make signoff`, SIGNOFF PASS in modes high, low and
+shift at SS, TT and FF, runs/r23_signoff.rst), built again by the flow of
+`make signoff` in a fresh clone with build/ empty after the machine that
+held r23's database was replaced; the release run then took the place of
+`make signoff`'s own signoff run. Every stage read the same inputs as in
+r23, and the release run compared its figures with r23's record
+(runs/signoff.csv): all 20 agreed. The project's own checks of `make
+signoff` all passed on it, among them the new `check-switching-netlist`, the
+rate switches on the routed netlist with the SDF at SS and at FF. The
+hand-off views were built from it at 8c16353 (`make views`,
+doc/integration.rst). The RTL, frozen with the outline, has two later
+changes, each with its reason in doc/plan.rst (RTL freeze).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | signoff goals, r23 | d88d7ff |
-| verdict latency, uncontended | <= 8 cycles | within 8 in every run (assertion in every run) | bench, all runs, r23 | d88d7ff |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants, r23 | d88d7ff |
-| coverage of lines and branches | >= 90% | 98.6% and 97.7%, no exclusion | signoff coverage, r23 | d88d7ff |
-| setup slack, every mode and corner, routed | >= 0 | +6.2 ps (mode high, SS) | signoff slack, r23 | d88d7ff |
-| hold slack, every mode and corner, routed | >= 0 | +4.7 ps (FF) | signoff slack, r23 | d88d7ff |
-| clock slew at sinks | <= 60 ps at TT | 40.7 ps, 0 of 15,924 pins over (rate_busy: 27.7 ps, was 82.8 in r21) | signoff clocks, r23 | d88d7ff |
-| insertion delay, each PLL pin to every sink | <= 420 ps | 376.7 ps (high), 384.9 ps (low), extracted | check-clock on 7_eco, r23 | d88d7ff |
-| clock skew, modes high and low | <= 80 ps | 66.6 ps in both; SRAM clock pins at 312.0 to 343.2 ps | check-clock on 7_eco, r23 | d88d7ff |
-| idle standard-cell power / full load, mode high | <= 15% | 13.27% at SS (2.55 mW idle, 19.2 mW full load); 5.69% at TT (1.22 of 21.4 mW); extracted | check-power on 7_eco, r23 | d88d7ff |
-| SLVT share of cells | <= 28% | 6.40% | check-slvt on 7_eco, r23 | d88d7ff |
-| static IR drop per rail | <= 2.5% | 1.74% on the worse rail (12.2 mV) | signoff ir, r23 | d88d7ff |
-| utilization at floorplan | 54% | 53.98% (57.80% after the tree, repair and ECO) | check-utilization on 7_eco, r23 | d88d7ff |
-| scan chain length | <= 300 flops | 286 (56 chains); shift simulation passes on the routed netlist | check-scan on 7_eco, r23 | d88d7ff |
-| shortest core_clk pulse in rate switches | >= 555 ps | 555 ps (the mac_clk low phase) | check-switching, r23 | d88d7ff |
-| control outputs known after reset (four-state) | no X | pass | check-xcheck, r23 | d88d7ff |
+| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | signoff goals, release run r24 | 8c16353 |
+| verdict latency, uncontended | <= 8 cycles | within 8 in every run (assertion in every run) | bench, all runs, release run r24 | 8c16353 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants, release run r24 | 8c16353 |
+| coverage of lines and branches | >= 90% | 98.6% and 97.7%, no exclusion | signoff coverage, release run r24 | 8c16353 |
+| setup slack, every mode and corner, routed | >= 0 | +6.2 ps (mode high, SS) | signoff slack, release run r24 | 8c16353 |
+| hold slack, every mode and corner, routed | >= 0 | +4.7 ps (FF) | signoff slack, release run r24 | 8c16353 |
+| clock slew at sinks | <= 60 ps at TT | 40.7 ps, 0 of 15,924 pins over (rate_busy: 27.7 ps, was 82.8 in r21) | signoff clocks, release run r24 | 8c16353 |
+| insertion delay, each PLL pin to every sink | <= 420 ps | 376.7 ps (high), 384.9 ps (low), extracted | check-clock on 7_eco, r24 | 8c16353 |
+| clock skew, modes high and low | <= 80 ps | 66.6 ps in both; SRAM clock pins at 312.0 to 343.2 ps | check-clock on 7_eco, r24 | 8c16353 |
+| idle standard-cell power / full load, mode high | <= 15% | 13.27% at SS (2.55 mW idle, 19.2 mW full load); 5.69% at TT (1.22 of 21.4 mW); extracted | check-power on 7_eco, r24 | 8c16353 |
+| SLVT share of cells | <= 28% | 6.40% | check-slvt on 7_eco, r24 | 8c16353 |
+| static IR drop per rail | <= 2.5% | 1.74% on the worse rail (12.2 mV) | signoff ir, release run r24 | 8c16353 |
+| utilization at floorplan | 54% | 53.98% (57.80% after the tree, repair and ECO) | check-utilization on 7_eco, r24 | 8c16353 |
+| scan chain length | <= 300 flops | 286 (56 chains); shift simulation passes on the routed netlist | check-scan on 7_eco, r24 | 8c16353 |
+| shortest core_clk pulse in rate switches | >= 555 ps | 555 ps (the mac_clk low phase) | check-switching, r24 | 8c16353 |
+| rate switches on the routed netlist, SDF at SS and FF: no phase shorter than the same path with mac_clk steady | no shorter phase | none shorter; shortest high/low at the mux 582/529 ps at SS and 569/542 ps at FF, with and without a switch | check-switching-netlist, r24 | 8c16353 |
+| control outputs known after reset (four-state) | no X | pass | check-xcheck, r24 | 8c16353 |
 
 Closed: the specification, review table and models; the full RTL at 24
 sessions, frozen at 1b87053 with the outline fixed (die 197.640 x 131.760 um,
@@ -61,10 +69,27 @@ counterexample as a directed case, and an export-merge check that follows the
 interface's rule rather than a window of edges); mutants and coverage, both in
 CI; the switching, four-state, session-count and scan shift simulations; the
 constraints of the three modes; the flow to GDS with its leakage and ECO
-stages; sign-off (r23); the hand-off views (`make views`, outside CI, built
-on r23's layout in the run's clone at d412c64 in 212 s); the project's own
-checks in `make signoff`; the CI checks (15 minutes 4 seconds on a clean
-clone at d412c64).
+stages; sign-off (r23) and the release run on the same layout rebuilt
+(r24); the hand-off views with an SDF per corner (`make views`, outside CI,
+built on r24's layout at 8c16353 in 9 minutes 25 seconds); the rate switches
+on the routed netlist with the SDF at SS and FF (`check-switching-netlist`,
+now one of `make signoff`'s checks); the integration notes
+(doc/integration.rst) and the released sizes and margins (doc/plan.rst,
+Released block); the project's own checks in `make signoff`; the CI checks
+(23 minutes 51 seconds on a clean clone at 8c16353, on the replacement
+machine and beside the release run; 15 minutes 4 seconds at d412c64 on the
+earlier one).
+
+Closed in r24 (runs/r24_release.rst):
+- Rate switches on the routed netlist: the switching bench runs on the
+  hand-off netlist with the SDF's delays at SS and at FF. No high or low
+  phase of core_clk during a switch is shorter than the same path gives
+  with mac_clk steady, at the mux output and at two register clock pins; the
+  path's own distortion brings mac_clk's 555 ps low phase to 529 ps at the
+  mux output at SS (542 ps at FF). A short phase injected during a switch and
+  one with mac_clk steady each fail the run.
+- Release 1.0: `signoff run --release` passed on the rebuilt closing
+  database, with every recorded figure of r23 repeated.
 
 Closed in r23:
 - Clock slew: the tree stage gives a register more than 60 um from its leaf
@@ -84,6 +109,14 @@ Closed in r23:
   with its hold twin, 12,020 in all (runs/r23_signoff.rst).
 
 Open, noticed and left alone:
+- The netlist switching run uses run-time cell models without timing checks,
+  with every flop starting at 0, with the wire delays into the SRAM pins and
+  output ports left out, and with the SRAMs' clock-to-output delay from their
+  typical-only model (doc/integration.rst, Rate switch). Icarus's own SDF
+  annotation did not finish within 30 minutes on the flat netlist, so the
+  delays go in as instance parameters instead.
+- On the replacement machine the flow took about 1.3 times r23's stage times
+  when nothing else ran, and more beside other work (runs/r24_release.rst).
 - In the session that makes the leakage swaps, OpenROAD's worst setup slack
   read -5,404 ps after the last step on r22's database, while the written
   database read +0.61 ps afresh. The cause was not found; the ECO therefore
