@@ -7,7 +7,7 @@ FLOW_THREADS = 8
 SIGNOFF ?= signoff
 CONFIG := signoff/murten_rob.toml
 
-.PHONY: all ci bench bench-signoff sessions model signoff signoff-run signoff-checks early check-floorplan
+.PHONY: all ci bench bench-signoff sessions model signoff signoff-run signoff-checks early check-floorplan check-switch-fault-selftest
 
 all: bench
 
@@ -30,11 +30,16 @@ sessions:
 early: build/flow/3_1_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_place_gp.odb --out build/signoff/early
 
-ci: bench-signoff sessions flow-ci early check-floorplan check-floorplan-selftest
+ci: bench-signoff sessions flow-ci early check-floorplan check-floorplan-selftest check-switch-fault-selftest
 
-# Full sign-off from the sources: the layout to GDS with its ECO, the
-# command, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# the verdict of check-switching-netlist's fault runs, on made-up logs
+check-switch-fault-selftest:
+	scripts/switch_fault_selftest.sh
+
+# Full sign-off from the sources: the layout to GDS with its ECO, then the
+# command and the project's own checks side by side (the checks' output goes
+# to build/signoff_checks.log and is printed when both have ended). Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_CHECKS = check-clock check-slvt check-utilization check-power check-scan check-switching \
 	check-switching-netlist check-xcheck
 
@@ -52,6 +57,9 @@ signoff-checks: flow-backend
 
 signoff: flow-backend
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks FLOW_THREADS=$(FLOW_THREADS) > build/signoff_checks.log 2>&1 & \
+	checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run FLOW_THREADS=$(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks FLOW_THREADS=$(FLOW_THREADS) || status=1; \
+	wait $$checks || status=1; \
+	echo "== project checks (build/signoff_checks.log)"; cat build/signoff_checks.log; \
 	exit $$status

@@ -220,7 +220,8 @@ check-xcheck:
 	tb/xcheck.sh
 
 # rate switching on the routed netlist with the SDF of each corner, and the
-# two short-phase faults at SS, which must fail; the four runs go side by side
+# two short-phase faults at SS, which must fail with the short phase seen at
+# the mux (scripts/switch_fault.awk); the four runs go side by side
 SWITCH_NETLIST_VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_slow.sdf \
 	$(VIEWS_DIR)/$(DESIGN_NAME)_fast.sdf
 
@@ -231,6 +232,8 @@ check-switching-netlist: $(SWITCH_NETLIST_VIEWS)
 	SWITCH_VIEWS=$(VIEWS_DIR) FAULT=short_phase tb/switch_netlist.sh slow > build/switch_netlist/fault_switch.log 2>&1 & \
 	SWITCH_VIEWS=$(VIEWS_DIR) FAULT=short_phase_steady tb/switch_netlist.sh slow > build/switch_netlist/fault_steady.log 2>&1 & \
 	wait; status=0; \
+	margin=$$(sed -nE 's/^ *localparam int PHASE_MARGIN_PS = ([0-9]+);.*/\1/p' tb/switch_tb.sv); \
+	[ -n "$$margin" ] || { echo "no PHASE_MARGIN_PS in tb/switch_tb.sv"; status=1; }; \
 	for run in slow fast; do \
 	  echo "== $$run"; grep -E '^(ERROR|FIGURE|PASS|FAIL)|took' build/switch_netlist/$$run.log; \
 	  tail -n 1 build/switch_netlist/$$run.log | grep -qx PASS || status=1; \
@@ -238,6 +241,6 @@ check-switching-netlist: $(SWITCH_NETLIST_VIEWS)
 	for run in fault_switch:to_sys fault_steady:steady_mac; do \
 	  log=build/switch_netlist/$${run%%:*}.log; \
 	  echo "== $${run%%:*} (must fail at the mux in window $${run#*:})"; grep -E '^ERROR .*phase|^(PASS|FAIL)$$' $$log; \
-	  grep -qE "^ERROR .* phase of [0-9]+ ps at probe mux in window $${run#*:}," $$log || status=1; \
+	  awk -v window=$${run#*:} -v margin=$$margin -f scripts/switch_fault.awk $$log || status=1; \
 	done; \
 	exit $$status

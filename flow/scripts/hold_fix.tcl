@@ -9,7 +9,12 @@
 # Paths from input ports are held to a further allowance. Their delays refer
 # to a register's clock pin, and OpenROAD credits the clock path that the
 # reference pin shares with the capture register as reconvergence pessimism,
-# 8 to 11 ps here, where sign-off credits none.
+# where sign-off credits none. On r26's routed database the flow read the
+# hold slack of 485 port endpoints 17.0 ps above sign-off at SS (most of
+# them exactly so) and at most 10.4 ps above at FF (runs/r27_release.rst).
+# Turning the pessimism removal off does not give sign-off's figure here:
+# with both corners loaded, a generated clock's latency up to its source
+# mixes the corners, and only the removal cancels that.
 proc bulk_hold_fix {margin rounds max_displacement prefix {legalize 1}} {
   global bulk_hold_steps bulk_hold_setup_room port_hold_allowance
   set index 0

@@ -79,7 +79,11 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 0.0
 set cts_hold_margin 8.0
-set port_hold_allowance 12.0
+# further hold margin in ps on paths from input ports: the flow reads them
+# up to 17.0 ps above sign-off (flow/scripts/hold_fix.tcl), and 3 ps more
+# cover the rerouting after a repair. 12 ps, the largest difference with
+# release 1.0's tree, left one scan port 0.5 ps short at sign-off in r26.
+set port_hold_allowance 20.0
 # hold repair by delay cells: the cell for a miss down to each limit in ps,
 # and the setup slack that each needs at the pin
 set bulk_hold_rounds 5
