@@ -4,6 +4,7 @@ source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/finish.tcl
 source $flow_dir/settings/eco.tcl
+source $flow_dir/settings/eco_reroute.tcl
 
 set input_db $output_dir/6_1_leakage.odb
 set sdc_file $::env(FLOW_SDC)
@@ -37,8 +38,11 @@ foreach inst [$block getInsts] {
 }
 
 # edits
+# The delay cells are freed for the hold step alone. Free during the slew
+# repair, they served it as repeaters: in r27 it put two HB1xp67 on a long
+# net, which the new nets' missing parasitics made look harmless (the setup
+# repair then read +7.0 ps), and once routed the path read -60.5 ps.
 set_dont_use $repair_dont_use
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 global_route -start_incremental
@@ -48,6 +52,7 @@ repair_design -verbose
 # the repair made (an inverter taking 14 of its original's loads) read +8.7
 # ps before routing and -27 ps after it.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose
+unset_dont_use $hold_cells
 set hold_cells_inserted [bulk_hold_fix $eco_hold_margin 1 $eco_max_displacement eco_hold 0]
 puts "hold delay cells: $hold_cells_inserted"
 
