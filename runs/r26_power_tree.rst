@@ -235,8 +235,11 @@ one 576 / 535 ps, the same with mac_clk steady and during both switch
 directions. The short phase with mac_clk steady fails at the mux as it must.
 The short phase injected as the first switch to sys_clk starts (1962.9 ns)
 made registers release and answer wrongly from 1967 ns, and the bench
-stopped after 40 errors at 3075 ns, before it reports phases, so the
-check's demand that this fault fail at the mux was not met::
+printed no more errors after its 40th at 3075 ns, so the check's demand
+that this fault fail at the mux was not met (correction, from r27's
+analysis: the run went on to its end, and its phase figures show the
+326 ps phase at the mux in window to_sys; only the error line was left
+out)::
 
    ERROR 1967.055 ns: session 5 released sn 1654, expected sn 1654 next
    ERROR 1987.053 ns: link 1 verdict 2 for session 10 sn 3388, expected 0

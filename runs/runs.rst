@@ -175,6 +175,24 @@ Runs
      - 0
      - 0 (router)
      - 11,059 without macros (signoff figure cell_area_um2)
+   * - r27 release 1.1 candidate, make signoff in a fresh clone
+     - 10c716d
+     - GDS, signoff run, project checks (all passed)
+     - -60.5 (mode high, SS, signoff, 6 endpoints, from the ECO's repeaters)
+     - -328.7 (flow)
+     - +2.7 (FF, signoff); +20.2 in mode shift at SS
+     - 0
+     - 0 (router)
+     - 11,072 without macros (signoff figure cell_area_um2)
+   * - r27 ECO trial of 8ba88be on r27's database
+     - 8ba88be
+     - ECO stage, signoff --only slack
+     - +4.4 (high, SS, signoff --only slack)
+     - 0
+     - +2.7 (FF, signoff --only slack)
+     - 0
+     - 0 (router)
+     - not measured
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout

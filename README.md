@@ -23,7 +23,7 @@ and the integration notes are in doc/integration.rst.
 | release | commit | run | verdict | main figures |
 |---|---|---|---|---|
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps (high / low), skew 66.6 ps, idle ratio 13.27% at SS on propagated activity; **on the netlist's own activity the idle ratio is 19.21% at SS, over the limit of 15%** (8.48% at TT, run r25) |
-| 1.1 (candidate) | not released; r26 built at 2f6464b | r26 (trial from 1.0's placement) | SIGNOFF FAIL: 27 passed; hold in mode shift at SS misses by 0.5 ps at one endpoint, and the record differs from 1.0's | setup +6.4 ps (SS), insertion 374.3 / 379.8 ps, skew 66.5 ps, idle ratio 12.03% at SS and 7.44% at TT on the netlist's activity, clock network leakage 0.207 mW at SS |
+| 1.1 (candidate) | not released; r27 built at 10c716d, `make signoff` in a fresh clone with build/ empty | r27 | SIGNOFF FAIL: every check passed but slack (setup -60.5 ps, mode high, SS, 6 endpoints, made by the ECO's slew repair; cause found, fix in 8ba88be, tried on r27's database only); no release run | insertion 376.0 / 378.3 ps, skew 67.1 ps, idle ratio 12.29% at SS and 7.67% at TT on the netlist's activity, clock network 3.88 mW at full load at TT (1.0: 5.26) and 0.208 mW of leakage at SS idle (1.0: 1.367) |
 
 The repository holds only its main branch, so the tag v1.0 is not in it.
 Release 1.0 is rebuilt from commit 9b4802e: clone the repository, check out
@@ -197,7 +197,8 @@ tried; none can differ at the ports, for these reasons.
 
 Release 1.1 changes the released block for power, with the function exactly
 as released: the RTL and the testbench are unchanged, and the testbench is
-now part of the locked files. Two things have changed so far.
+now part of the locked files. Three things have changed so far, and the
+release's own run has been made once.
 
 - check-power judges the idle ratio on the routed netlist's own activity
   (commit 6f82996). The workload test runs on the netlist in Verilator
@@ -225,30 +226,51 @@ now part of the locked files. Two things have changed so far.
   hold endpoint in mode shift at SS, from scan_in[48] to the first flop of
   its chain, misses by 0.5 ps, and the record check finds cell area and
   power moved from 1.0's recorded figures, as a changed tree must.
+- The two misses of r26 were analysed and mended (commit 10c716d,
+  runs/r27_release.rst). The flow's hold repair held port paths to 12 ps more
+  than register paths, but on r26 the flow read 485 port endpoints 17.0 ps
+  above sign-off at SS (OpenROAD credits the clock path that a port's
+  reference register shares with the capture register, sign-off credits
+  none), so the allowance is now 20 ps. The fault run of
+  check-switching-netlist did fail at the mux, but its error line was past
+  the bench's 40-error limit; the check now reads the bench's phase figures
+  too. `make signoff` runs the command and the project's checks side by side.
+- r27, the release's `make signoff` in a fresh clone with build/ empty at
+  10c716d: the flow from synthesis to the GDS took 3 hours 58 minutes,
+  with a first ECO attempt of about 33 minutes that a pin without access
+  stopped in detailed routing. Sign-off passed every check but slack, and
+  hold in mode shift at SS read +20.2 ps (r26: -0.5 ps). The ECO's slew
+  repair had free use of the hold delay cells, put two HB1xp67 on a long
+  net as repeaters, and the routed path from the descriptor store to
+  rel_tdata[85] missed setup by 60.5 ps at SS (6 endpoints). Commit 8ba88be frees the
+  delay cells only for the hold step; its ECO stage, run on r27's own
+  database, passed `signoff run --only slack` (setup +4.4 ps, hold +2.7 ps;
+  a trial in runs/r27_release.rst, the other checks not run on it). The project's checks on
+  r27 all passed: idle ratio 12.29% at SS and 7.67% at TT on the netlist's
+  activity, clock network 3.88 mW at full load at TT (1.0: 5.26 mW) and
+  0.208 mW of leakage in the idle window at SS (1.0: 1.367 mW), insertion
+  376.0 / 378.3 ps with 67.1 ps of skew, SLVT share 2.15%.
 
 Open:
-- Release 1.1 itself: one `make signoff` in a fresh clone with build/ empty,
-  recorded with `--record`, and `signoff run --release` on that database
-  have not been run. r26 is a trial built from release 1.0's placement, and
-  its tree stage predates commit 9e57be8, which checks gate and leaf sizes
-  again on the legal placement (48 gates of r26 stayed at ICGx1 with up to
-  69 ps of slew at SS against the tree's own target of 45 ps; sign-off's
-  clock slew at TT is 49.3 ps, under the limit of 60). 9e57be8's tree stage
-  was tried on the same placement and reached global routing with setup
-  +2.3 ps and hold +5.2 ps; its flow was not taken further.
-- The hold miss of r26 in mode shift at SS (0.5 ps at scan_in[48]): the
-  flow's own timing read +14.2 ps there, so its view of the scan ports'
-  budget differs from sign-off's by about 15 ps. Not analysed yet.
-- check-switching-netlist on r26: the switches at SS and FF pass and the
-  short phase with mac_clk steady fails at the mux as it must, but the short
-  phase injected during the first switch (1962.9 ns) now upsets registers
-  first; the bench stops after 40 errors at 3075 ns, before its phase
-  report, so the check's demand that this fault fail at the mux is not met.
-  On 1.0's netlist the same fault failed at the mux only. Not analysed yet.
-- Item 3 of the power work, beyond the figures: the tree needs 3,056 hold
-  delay cells after the tree repair (1.0: 3,276); 280 of 15,924 registers
-  (1.8%) are clocked in the idle window; at SS in the idle window the
-  combinational cells leak 0.249 mW, 0.118 mW of it SLVT. No change to the
+- Release 1.1 itself: r27's `make signoff` failed on setup (above), so its
+  record was not kept and `signoff run --release` was not run. The next
+  step is one more `make signoff` in a fresh clone with build/ empty at
+  8ba88be or later, then the release run on that database.
+- The tree stage's repair and the global-route stage also free the hold
+  delay cells before their slew and setup repair; there the parasitics are
+  estimated from the placement, so a weak repeater is seen as slow, and in
+  r27 every delay cell of the routed database before the ECO is a hold cell
+  (3,189 from the tree repair, 12 from global routing). Left as it is,
+  since a change there means a new run from the tree stage.
+- The ECO's first detailed route stopped on a pin without access
+  (DRT-1231) again in r27, on a cell that r26 never named; the cell is now
+  listed (flow/settings/eco_reroute.tcl), but another change may stop on
+  another pin, at the cost of the stopped attempt (about 33 minutes in
+  r27).
+- Item 3 of the power work, beyond the figures: the tree needs 3,189 hold
+  delay cells after the tree repair in r27 (r26: 3,056; 1.0: 3,276); 280 of
+  15,924 registers (1.8%) are clocked in the idle window; at SS in the idle
+  window the combinational cells leak 0.255 mW, 0.120 mW of it SLVT (r27). No change to the
   leakage stage's thresholds was made, since both ratios are met.
 - The netlist activity has no cell delays, so glitches are not counted, as
   in sign-off's own power check; the SDF-timed method cannot run the
@@ -263,7 +285,7 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff`, the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan check with its self-test); 15 to 27 minutes (27 minutes 9 seconds on a clean clone at 9e57be8, beside a flow run) |
+| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff`, the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 15 to 27 minutes (18 minutes 19 seconds on a clean clone at 10c716d, beside a flow run) |
 | `make bench` | the testbench, every run, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place` | synthesis, scan, floorplan, power grid and placement, with timing reports per mode |
