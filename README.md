@@ -23,7 +23,7 @@ and the integration notes are in doc/integration.rst.
 | release | commit | run | verdict | main figures |
 |---|---|---|---|---|
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps (high / low), skew 66.6 ps, idle ratio 13.27% at SS on propagated activity; **on the netlist's own activity the idle ratio is 19.21% at SS, over the limit of 15%** (8.48% at TT, run r25) |
-| 1.1 (candidate) | not released; r27 built at 10c716d, `make signoff` in a fresh clone with build/ empty | r27 | SIGNOFF FAIL: every check passed but slack (setup -60.5 ps, mode high, SS, 6 endpoints, made by the ECO's slew repair; cause found, fix in 8ba88be, tried on r27's database only); no release run | insertion 376.0 / 378.3 ps, skew 67.1 ps, idle ratio 12.29% at SS and 7.67% at TT on the netlist's activity, clock network 3.88 mW at full load at TT (1.0: 5.26) and 0.208 mW of leakage at SS idle (1.0: 1.367) |
+| 1.1 | 9316c50 (design and flow of 8ba88be) | r28 | SIGNOFF PASS: `make signoff` in a fresh clone with build/ empty (28 passed, record written), then `signoff run --release` on its database (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT on the netlist activity, clock network 3.88 mW at full load at TT (1.0: 5.26) and 0.208 mW leakage at SS idle (1.0: 1.367); every project check passed |
 
 The repository holds only its main branch, so the tag v1.0 is not in it.
 Release 1.0 is rebuilt from commit 9b4802e: clone the repository, check out
