@@ -252,10 +252,10 @@ release's own run has been made once.
   376.0 / 378.3 ps with 67.1 ps of skew, SLVT share 2.15%.
 
 Open:
-- Release 1.1 itself: r27's `make signoff` failed on setup (above), so its
-  record was not kept and `signoff run --release` was not run. The next
-  step is one more `make signoff` in a fresh clone with build/ empty at
-  8ba88be or later, then the release run on that database.
+- Release 1.1 is closed by r28 (runs/r28_release.rst): `make signoff` in a
+  fresh clone at 9316c50 ended SIGNOFF PASS with every project check
+  passing, and `signoff run --release` on its database passed (29 passed,
+  record 20 of 20). The README's 1.0 sections above are kept as 1.0's record.
 - The tree stage's repair and the global-route stage also free the hold
   delay cells before their slew and setup repair; there the parasitics are
   estimated from the placement, so a weak repeater is seen as slow, and in
