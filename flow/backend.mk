@@ -22,7 +22,7 @@ BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/b
 
 .PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-eco-attempt flow-backend views \
 	check-clock check-slvt check-utilization check-power check-scan check-switching check-switching-netlist check-xcheck report-hold-classes \
-	report-exceptions report-clock-tree
+	report-exceptions report-clock-tree report-clock-arrivals
 
 # clock tree
 $(FLOW_OUT)/cts.sha: $(FLOW_OUT)/3_place.odb flow-force
@@ -182,6 +182,13 @@ report-exceptions: $(REPORT_DB)
 
 check-clock: $(REPORT_DB)
 	REPORT_DB=$(REPORT_DB) $(FLOW_ENV) openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+# the same clock report at TT and FF, for the integration notes' arrival table
+report-clock-arrivals: $(REPORT_DB)
+	@for corner in TT FF; do \
+		CLOCK_REPORT_CORNER=$$corner REPORT_DB=$(REPORT_DB) $(FLOW_ENV) \
+			openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
+	done
 
 # structure of the core_clk tree: cells by master and flavour, leaf nets,
 # dummy loads and clock gates

@@ -3,6 +3,19 @@ set database $::env(REPORT_DB)
 set insertion_limit 420.0
 set skew_limit 80.0
 
+# The check is made at SS. CLOCK_REPORT_CORNER = TT or FF gives the same
+# report at that corner (kit views of the corner, the same SPEF), for the
+# integration notes' arrival table; its figures carry the corner's name.
+if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
+  set ::env(CLOCK_REPORT_CORNER) SS
+}
+set corner $::env(CLOCK_REPORT_CORNER)
+if {$corner ni {SS TT FF}} {
+  puts "FAIL unknown corner $corner"
+  exit 1
+}
+set suffix [expr {$corner eq "SS" ? "" : "_[string tolower $corner]"}]
+
 # One session a mode, since each mode reads its own constraints. Without a
 # mode the script runs itself once for each and passes their lines through.
 if {![info exists ::env(CLOCK_REPORT_MODE)]} {
@@ -26,9 +39,9 @@ set mode $::env(CLOCK_REPORT_MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $root/flow/settings/common.tcl
 
-define_corners slow
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+define_corners $corner
+foreach lib [concat [kit_liberty $corner] $macro_libs] {
+  read_liberty -corner $corner $lib
 }
 read_db $database
 source $platform/setRC.tcl
@@ -71,7 +84,7 @@ if {$sinks eq {}} {
 set latest {}
 set earliest {}
 set macro_latencies {}
-set listing [open [file rootname $database]_clock_$mode.txt w]
+set listing [open [file rootname $database]_clock_$mode$suffix.txt w]
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {$latest eq {} || $arrival > [lindex $latest 0]} {
@@ -113,8 +126,20 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
 }
 dict set classes "mux synchronizers" [lmap pin [all_registers -clock_pins -clock {mac_clk sys_clk}] \
   {expr {[dict exists $core_pins [get_full_name $pin]] ? [continue] : $pin}}]
-foreach class {registers "SRAM clock pins" "clock gates" "mux synchronizers"} {
-  puts "clock $mode $class: [arrival_range [dict get $classes $class]]"
+# the mux output and the four root gates' outputs (clock_control)
+dict set classes "mux output" [get_pins u_clock_control.u_core_mux.u_or/Y]
+set root_gates {}
+foreach gate {pipe desc export config} {
+  set cells [get_cells -filter "ref_name=~ICG*" u_clock_control.u_${gate}_gate*]
+  if {[llength $cells] != 1} {
+    puts "FAIL root gate $gate: [llength $cells] ICG cells named u_clock_control.u_${gate}_gate*"
+    exit 1
+  }
+  lappend root_gates [get_pins -of_objects $cells -filter "direction==output"]
+}
+dict set classes "root gate outputs" $root_gates
+foreach class {"mux output" "root gate outputs" registers "SRAM clock pins" "clock gates" "mux synchronizers"} {
+  puts "clock $mode $corner $class: [arrival_range [dict get $classes $class]]"
 }
 
 set insertion [lindex $latest 0]
@@ -122,8 +147,8 @@ set skew [expr {$insertion - [lindex $earliest 0]}]
 puts [format "clock %s: %d sinks, latest %.1f ps at %s, earliest %.1f ps at %s" $mode [llength $sinks] \
   {*}$latest {*}$earliest]
 puts "clock $mode: SRAM clock pins at [lsort -real $macro_latencies] ps"
-puts [format "FIGURE clock_insertion_%s_ps %.1f" $mode $insertion]
-puts [format "FIGURE clock_skew_%s_ps %.1f" $mode $skew]
+puts [format "FIGURE clock_insertion_%s%s_ps %.1f" $mode $suffix $insertion]
+puts [format "FIGURE clock_skew_%s%s_ps %.1f" $mode $suffix $skew]
 
 set failed 0
 if {$insertion > $insertion_limit} {
