@@ -5,10 +5,14 @@ Murten-ROB is delivered as one hard block for the Wi-Fi 7 client SoC. These
 notes cover what the chip must provide around it and what the released block
 measures. Port behaviour, formats and registers are specified in the
 Murten-ROB interface, and the design itself in the Murten-ROB specification.
-Release 1.0 is the layout of run r23 (NUM_SESSIONS = 24, 56 scan chains),
-built again from a clean clone as run r24 with the same figures, on which
-the release run passed (SIGNOFF PASS). Every measured figure below comes from
-that database unless another run is named.
+Release 1.1 is the layout of run r28 (commit 9316c50, NUM_SESSIONS = 24, 56
+scan chains), a fresh-clone ``make signoff`` on which the release run passed
+(SIGNOFF PASS). It was built again from a fresh clone of ecd81ad on a
+replacement machine as run r29, which gave the same figures. The clock
+arrivals, the switching on the routed netlist, the power and the views below
+come from r29. Figures that name release 1.0's runs (r23, r24) were not
+measured again on 1.1; the RTL, the ports, the constraints and the outline
+are the same in both releases.
 
 Clocks
 ------
@@ -48,7 +52,9 @@ every sink, with at most 80 ps of skew, in both modes. The clock trees of the
 link MACs should be balanced to the arrivals below. The port budgets count
 from the mean clock arrival at the port registers.
 
-Clock arrivals, from the PLL pin, on the extracted database:
+Clock arrivals, from the PLL pin, on the extracted database of release 1.1
+(run r29, ``make check-clock`` for SS and ``make report-clock-arrivals`` for
+TT and FF, the same SPEF at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -62,42 +68,42 @@ Clock arrivals, from the PLL pin, on the extracted database:
      - high, FF
      - low, FF
    * - mux output
-     - 72.8
-     - 81.0
-     - 51.2
-     - 56.8
-     - 39.5
-     - 43.6
+     - 69.4
+     - 71.7
+     - 48.8
+     - 50.4
+     - 37.6
+     - 38.8
    * - root gate outputs
-     - 97.6 to 103.9
-     - 105.9 to 112.2
-     - 69.9 to 73.1
-     - 75.5 to 78.7
-     - 55.0 to 57.0
-     - 59.1 to 61.1
+     - 93.2 to 99.7
+     - 95.5 to 102.0
+     - 66.6 to 70.0
+     - 68.2 to 71.6
+     - 52.4 to 54.4
+     - 53.6 to 55.7
    * - register clock pins
-     - 310.1 to 376.7
-     - 318.4 to 384.9
-     - 231.1 to 289.1
-     - 236.7 to 294.7
-     - 188.9 to 243.5
-     - 193.0 to 247.6
+     - 308.8 to 375.8
+     - 311.2 to 378.2
+     - 229.1 to 286.0
+     - 230.7 to 287.6
+     - 186.5 to 238.6
+     - 187.7 to 239.8
    * - SRAM clock pins
-     - 312.0 to 334.9
-     - 320.2 to 343.2
-     - 232.4 to 253.4
-     - 238.0 to 259.0
-     - 189.0 to 209.6
-     - 193.1 to 213.7
+     - 320.2 to 331.1
+     - 322.5 to 333.4
+     - 240.8 to 251.0
+     - 242.4 to 252.6
+     - 197.7 to 208.0
+     - 199.0 to 209.2
 
 Times are in ps. The SS columns are the figures of check-clock (insertion
-376.7 ps in mode high and 384.9 ps in mode low, skew 66.6 ps in both). The TT
-and FF columns come from the same analysis with the other corner's Liberty
-and the same SPEF, run once for this table. Mode low is 8 ps later than mode
-high, which is the difference of the two pin-to-mux paths. The 16 flops of the
-mux synchronizers are clocked from the PLL pins through a buffer of their own
-(58.3 to 66.6 ps at SS) and have no synchronous path to the core, so they are
-not counted in the skew.
+375.8 ps in mode high and 378.2 ps in mode low, skew 67.0 ps in both; 56.9 ps
+at TT and 52.1 ps at FF). Mode low is 2.3 to 2.4 ps later than mode high,
+which is the difference of the two pin-to-mux paths. The 16 flops of the mux
+synchronizers are clocked from the PLL pins through a buffer of their own
+(57.6 to 58.6 ps at SS) and have no synchronous path to the core, so they are
+not counted in the skew. Release 1.0 had 376.7 / 384.9 ps of insertion and
+66.6 ps of skew at SS, with the SRAM clock pins at 312.0 to 343.2 ps.
 
 The ring node runs on a tree of its own behind the ring test mux. Its latency
 is free in modes high and low, because ring_clk is asynchronous to the core.
@@ -165,7 +171,8 @@ core_clk cycles a switch in the switching simulation of the RTL
 (check-switching, run r23).
 
 The same switching cases run on the routed netlist, with the delays of the
-hand-off SDF at SS and at FF (``make check-switching-netlist``, run r24). The
+hand-off SDF at SS and at FF (``make check-switching-netlist``, run r24 for
+release 1.0 and r29 for 1.1). The
 bench measures the high and low phases of core_clk at the mux output, at the
 clock pin of a register behind no clock gate (rate_switch's settle_count[0])
 and at one behind a clock gate (link 0's input_data[0]), in four windows:
@@ -174,7 +181,8 @@ CLOCK_SELECT until rate_busy falls. The steady windows give the duty-cycle
 distortion of each path without a switch, so that a switch is judged against
 the same path.
 
-The results, in ps, at SS and at FF (run r24):
+The results of release 1.1, in ps, at SS and at FF (run r29; the bench's
+figures of its shortest phase in each window):
 
 .. list-table::
    :header-rows: 1
@@ -212,52 +220,57 @@ The results, in ps, at SS and at FF (run r24):
      - 542
    * - settle_count[0] clock pin
      - mac_clk steady
-     - 606
-     - 505
+     - 603
+     - 508
      - 574
-     - 537
+     - 536
    * - settle_count[0] clock pin
      - sys_clk steady
-     - 1300
-     - 1200
-     - 1268
-     - 1232
+     - 1297
+     - 1203
+     - 1269
+     - 1231
    * - settle_count[0] clock pin
      - switch to sys_clk
-     - 606
-     - 505
+     - 603
+     - 508
      - 574
-     - 537
+     - 536
    * - settle_count[0] clock pin
      - switch to mac_clk
-     - 606
-     - 505
+     - 603
+     - 508
      - 574
-     - 537
+     - 536
    * - input_data[0] clock pin (gated)
      - mac_clk steady
-     - 601
-     - 510
-     - 577
-     - 534
+     - 596
+     - 515
+     - 575
+     - 536
    * - input_data[0] clock pin (gated)
      - sys_clk steady
-     - 1296
-     - 1204
-     - 1272
-     - 1228
+     - 1291
+     - 1209
+     - 1270
+     - 1230
    * - input_data[0] clock pin (gated)
      - switch to sys_clk
-     - 601
-     - 510
-     - 577
-     - 534
+     - 596
+     - 515
+     - 575
+     - 536
    * - input_data[0] clock pin (gated)
      - switch to mac_clk
-     - 601
-     - 510
-     - 577
-     - 534
+     - 596
+     - 515
+     - 575
+     - 536
+
+The mux output gives the same figures as release 1.0 (run r24). At the
+register clock pins 1.0 gave 606 / 505 ps (ungated) and 601 / 510 ps (gated)
+at SS, and 574 / 537 and 577 / 534 ps at FF; the tree for power moved them
+by 1 to 5 ps.
 
 No phase during a switch is shorter than the shortest phase of the same level
 with mac_clk steady, at any probe and at either corner, so the switch itself
@@ -265,17 +278,20 @@ adds no short pulse: the shortest phases while switching equal those of the
 steady mac_clk. The path does distort the duty cycle: at SS the mux output
 falls 26 ps later after its input than it rises, so mac_clk's 555 ps low
 phase reaches the mux output as 529 ps at SS and 542 ps at FF, and the
-ungated register's clock pin as 505 ps at SS and 537 ps at FF, with or
+ungated register's clock pin as 508 ps at SS and 536 ps at FF, with or
 without a switch. The gated register's steady windows
-also hold the pauses of its clock gate (its usual low phase at SS is 2,732
-ps) and are not judged.
+also hold the pauses of its clock gate (its usual low phase at SS is 2,737
+ps in r29) and are not judged.
 
-The nine switches of each run completed. With RATE_PAUSE at 64, rate_busy
+The nine switches of each run completed. In r24 (release 1.0), with
+RATE_PAUSE at 64, rate_busy
 stayed high for 76 to 96 core_clk cycles, 64 to 67 of them on the new clock;
 the two switches made with RATE_PAUSE at 6 took 34 to 41 cycles. The bench's
 checks found no MPDU lost, duplicated or reordered in 1,831 transfers at SS
-and 1,816 at FF. A short mac_clk phase injected during a switch and one
-injected with mac_clk steady each fail the run, as they must.
+and 1,816 at FF. r29's runs passed the same checks; their cycle and
+transfer counts were not read. A short mac_clk phase injected during a
+switch and one injected with mac_clk steady each fail the run, as they must
+(in both runs).
 
 The run puts the SDF's delays into run-time copies of the netlist and the
 kit's cell models (tb/netlist_delays.py), since Icarus's own SDF annotation
@@ -445,32 +461,32 @@ high, extracted parasitics:
    * - figure, mode high
      - 1.0, SS
      - 1.0, TT
-     - r26, SS
-     - r26, TT
+     - 1.1, SS
+     - 1.1, TT
    * - standard cells, full load
      - 13.10 mW
      - 14.00 mW
-     - 10.70 mW
-     - 12.60 mW
+     - 10.79 mW
+     - 12.59 mW
    * - standard cells, idle
      - 2.52 mW
      - 1.19 mW
-     - 1.29 mW
-     - 0.94 mW
+     - 1.33 mW
+     - 0.97 mW
    * - idle over full load
      - 19.21%
      - 8.48%
-     - 12.03%
-     - 7.44%
+     - 12.29%
+     - 7.67%
    * - clock network (tree buffers, gates, mux), full load
      - 5.73 mW
      - 5.26 mW
-     - 3.38 mW
+     - 3.39 mW
      - 3.88 mW
    * - clock network leakage, idle
      - 1.367 mW
      - 0.202 mW
-     - 0.207 mW
+     - 0.208 mW
      - 0.026 mW
    * - SRAMs (Liberty, estimate), full load / idle
      - 22.6 / 0.77 mW
@@ -478,14 +494,14 @@ high, extracted parasitics:
      - 22.6 / 0.77 mW
      - 22.6 / 0.77 mW
 
-Release 1.0's figures are from run r25 on its database (r24), and r26's from
-the routed database of the clock tree for power (commit 2f6464b). By group
-at full load at TT, r26 gives 3.69 mW to the tree buffers, 0.18 mW to the
-clock gates, 3.96 mW to the registers and 4.72 mW to the combinational
-cells (1.0: 5.07, 0.18, 3.97 and 4.71 mW). At SS in the idle window the
-largest leakage is now in the combinational cells (0.249 mW, of it 0.118 mW
-SLVT) and the tree buffers (0.194 mW, of it 0.125 mW in the 227 SLVT cells
-that the insertion budget keeps).
+Release 1.0's figures are from run r25 on its database (r24), and 1.1's
+from check-power in run r29 (the same as r28's). By group at full load at
+TT, 1.1 gives 3.70 mW to the tree buffers, 0.18 mW to the clock gates, 3.98
+mW to the registers and 4.73 mW to the combinational cells (1.0: 5.07,
+0.18, 3.97 and 4.71 mW). At SS in the idle window the largest leakage is in
+the combinational cells (0.254 mW, 0.119 mW of it SLVT) and the tree
+buffers (0.194 mW, 0.125 mW of it in the 227 SLVT cells that the insertion
+budget keeps).
 
 The RTL register activity that OpenSTA propagates through the logic, the
 measure of release 1.0, gave 21.4 mW at full load at TT on 1.0's database,
@@ -513,10 +529,13 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into build/views/.
-The views of release 1.0 were built at commit 8c16353 from run r24's database
-(build/flow/7_eco), the closing layout of r23 rebuilt from a clean clone, in
-the clone that ran it; ``make views`` took 9 minutes 25 seconds there. Views
-are built, not kept in the repository.
+For release 1.1, run r29's ``make signoff`` built the abstract, the netlist
+and the Liberty, SPEF and SDF views of both corners at commit ecd81ad from
+its routed database (check-switching-netlist needs them); the GDS and the
+constraint files are copies that ``make views`` makes and that r29 did not
+make. The views of release 1.0 were built at commit 8c16353 from run r24's
+database in 9 minutes 25 seconds. Views are built, not kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -529,43 +548,43 @@ are built, not kept in the repository.
    * - murten_rob.gds
      -
      - layout, with the two SRAM masters as empty cells
-     - 8c16353, r24
+     - 1.0: 8c16353, r24; 1.1: a copy, not made in r29
    * - murten_rob.lef
      -
      - abstract, signal pins on M4 and M5, supply pins on M8 and M9
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob.v
      -
      - netlist with scan, without fillers, taps and decaps
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_slow.lib
      - SS, mode high
      - timing model of the block
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_fast.lib
      - FF, mode high
      - timing model of the block
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_slow.spef
      - SS
      - parasitics
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_fast.spef
      - FF
      - parasitics
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_slow.sdf
      - SS
      - cell and interconnect delays for gate-level simulation
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_fast.sdf
      - FF
      - cell and interconnect delays for gate-level simulation
-     - 8c16353, r24
+     - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_high.sdc, murten_rob_low.sdc, murten_rob_shift.sdc
      - high, low, shift
      - constraints of each mode, with common.tcl
-     - 8c16353, r24
+     - 1.0: 8c16353, r24; 1.1: a copy, not made in r29
 
 Each Liberty view is written in an OpenROAD session of its own, with one
 corner loaded, and from a copy of the mode's SDC without set_driving_cell, so
@@ -593,15 +612,14 @@ estimates:
 Other items that are open or estimated:
 
 - Power takes its activity from simulations without cell delays, so glitch
-  power is left out. The gap between the two power figures above is open.
-- The clock arrivals at TT and FF in the table above were read once with the
-  project's clock report settings and are not a sign-off figure. Sign-off
-  judges clock slew, skew and insertion only at its own corners.
+  power is left out.
+- The clock arrivals at TT and FF in the table above come from the project's
+  clock report (``make report-clock-arrivals``) and are not a sign-off
+  figure. Sign-off judges clock slew and port skew at its own corners.
 - Sign-off counts 40 timing exceptions where the mode files hold 28
   commands. ``make report-exceptions`` lists each command with its reason and
   its endpoints.
 - The worst clock gate clock-pin slew read 54.3 ps at TT in the project's own
-  analysis (an input gate of link 1). Sign-off judges the register clock
-  pins (40.7 ps at most, limit 60 ps).
-- The tree's 2,200 SLVT BUFx12f buffers leak 1.08 mW at SS. Smaller tree
-  buffers cost 30 to 68 ps of insertion in trials.
+  analysis of release 1.0 (an input gate of link 1); it was not read again on
+  1.1's tree. Sign-off judges the register clock pins (47.2 ps at most in
+  1.1, limit 60 ps).

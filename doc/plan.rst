@@ -1093,6 +1093,15 @@ The grid holds the static drop to 1.74% (12.2 mV on VSS, at scoreboard bank
 descriptor macro. That leaves 0.76% of the 2.5% limit to the chip grid up to
 the block's pins.
 
+Release 1.1 (runs r28 and r29) keeps the outline, the grid and the chains
+and changes the clock tree for power (Clock tree for power). At SS the mux
+output is reached at 69.4 / 71.7 ps (modes high / low) and the root gate
+outputs at 93.2 to 102.0 ps; the registers lie between 308.8 and 378.2 ps
+and the SRAM clock pins between 320.2 and 333.4 ps, so the latest sink
+leaves 41.8 ps of the 420 ps limit and the skew of 67.0 ps leaves 13.0 ps of
+the 80 ps limit. The tree, hold repair and the ECO bring the routed core to
+56.02%. The table gives both releases.
+
 The chains hold 15,705 flops on the core tree and 178 on the ring tree. The
 formula under Test gives ceil(15,705 / 300) + ceil(178 / 300) + 2 = 56 chains.
 The 55 core chains hold 285 or 286 flops and the ring chain 178, against the
@@ -1100,42 +1109,60 @@ limit of 300.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 22 20
+   :widths: 28 16 14 14 14 14
 
    * - figure
      - limit or plan
-     - released
-     - margin
+     - 1.0 (r23)
+     - 1.0 margin
+     - 1.1 (r28, r29)
+     - 1.1 margin
    * - utilization at floorplan
      - 54%
+     - 53.98%
+     - 0.02 point
      - 53.98%
      - 0.02 point
    * - insertion delay, latest sink (mode low, SS)
      - 420 ps
      - 384.9 ps
      - 35.1 ps
+     - 378.2 ps
+     - 41.8 ps
    * - root gate output (mode low, SS)
      - 120 ps
      - 112.2 ps
      - 7.8 ps
+     - 102.0 ps
+     - 18.0 ps
    * - skew (modes high and low, SS)
      - 80 ps
      - 66.6 ps
      - 13.4 ps
+     - 67.0 ps
+     - 13.0 ps
    * - setup slack (mode high, SS)
      - 0 ps
      - +6.2 ps
      - 6.2 ps
+     - +4.4 ps
+     - 4.4 ps
    * - hold slack (FF)
      - 0 ps
      - +4.7 ps
      - 4.7 ps
+     - +2.7 ps
+     - 2.7 ps
    * - static IR drop, worse rail
      - 2.5%
      - 1.74%
      - 0.76 point
+     - 1.74%
+     - 0.76 point
    * - longest scan chain
      - 300 flops
+     - 286 flops
+     - 14 flops
      - 286 flops
      - 14 flops
 

@@ -31,3 +31,10 @@ The ECO stage is the only stage whose scripts differ from r27's (10c716d to
 flow/backend.mk's ECO inputs); its result repeats the trial of runs/r27_release.rst.
 The power tables by group repeat r27's within 0.01 mW. CI on a clean clone at
 9316c50 passed in 624 s beside this run.
+
+The full before-and-after tables against release 1.0 (power by group at SS
+and TT on the netlist activity, clock tree, arrivals) are in
+runs/r29_repeat.rst: r29 rebuilt this release from a fresh clone of ecd81ad,
+the same design and flow, on a replacement machine, and every figure of
+this record came out the same. The per-group figures of r28 itself were in
+its clone's build/signoff_checks.log, which was lost with that machine.
