@@ -466,8 +466,8 @@ high, extracted parasitics:
    * - standard cells, full load
      - 13.10 mW
      - 14.00 mW
-     - 10.79 mW
-     - 12.59 mW
+     - 10.80 mW
+     - 12.60 mW
    * - standard cells, idle
      - 2.52 mW
      - 1.19 mW

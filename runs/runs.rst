@@ -193,11 +193,30 @@ Runs
      - 0
      - 0 (router)
      - not measured
+   * - r28 release 1.1, make signoff in a fresh clone, then the release run
+     - 9316c50
+     - GDS, signoff run --record (SIGNOFF PASS), project checks (all passed), signoff run --release (SIGNOFF PASS)
+     - +4.4 (high, SS, signoff)
+     - 0
+     - +2.7 (FF, signoff); +20.2 in mode shift at SS
+     - 0
+     - 0 (router)
+     - 11,072 without macros (signoff figure cell_area_um2)
+   * - r29 release 1.1 repeated on a replacement machine, make signoff in a fresh clone, then the release run
+     - ecd81ad
+     - GDS, signoff run --record (SIGNOFF PASS, the same 18 figures), project checks (all passed), signoff run --release (SIGNOFF PASS, 29 passed, record 20 of 20)
+     - +4.4 (high, SS, signoff)
+     - 0
+     - +2.7 (FF, signoff); +20.2 in mode shift at SS
+     - 0
+     - 0 (router)
+     - 11,072 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout
 (rNN_routed.png). From r20 on the pictures are drawn by ``make images``: the
 floorplan of the routed block (floorplan.png) and the tree stage
 (clock_tree_rNN.png). runs/signoff.csv holds the main figures of the last
-recorded sign-off run (r23), written by ``signoff run --record``; the
-release run of r24 compared its figures with it.
+recorded sign-off run (r28, release 1.1), written by ``signoff run
+--record``; the release runs of r28 and r29 compared their figures with it,
+and r29's own ``--record`` wrote the same figures.

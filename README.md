@@ -12,7 +12,7 @@ low). It is built with NUM_SESSIONS = 24 (three scoreboard and three
 descriptor SRAMs), the setting whose synthesized size lies nearest the
 specification's 48,000 logic cells (runs/r01_sizing.rst).
 
-![floorplan of the routed block, run r23: the SRAM row on the north edge, cell density, and the port groups on each side](runs/floorplan.png)
+![the routed block of release 1.1, run r28: the SRAM row on the north edge, cell density, and the port groups on each side](runs/r28_routed.png)
 
 The specification is doc/plan.rst with doc/interface.rst, the review table is
 doc/design_review.rst, the protocol models are described in doc/models.rst,
@@ -23,7 +23,11 @@ and the integration notes are in doc/integration.rst.
 | release | commit | run | verdict | main figures |
 |---|---|---|---|---|
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps (high / low), skew 66.6 ps, idle ratio 13.27% at SS on propagated activity; **on the netlist's own activity the idle ratio is 19.21% at SS, over the limit of 15%** (8.48% at TT, run r25) |
-| 1.1 | 9316c50 (design and flow of 8ba88be) | r28 | SIGNOFF PASS: `make signoff` in a fresh clone with build/ empty (28 passed, record written), then `signoff run --release` on its database (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT on the netlist activity, clock network 3.88 mW at full load at TT (1.0: 5.26) and 0.208 mW leakage at SS idle (1.0: 1.367); every project check passed |
+| 1.1 | 9316c50 (design and flow of 8ba88be) | r28; repeated as r29 at ecd81ad | SIGNOFF PASS: `make signoff` in a fresh clone with build/ empty (28 passed, record written), then `signoff run --release` on its database (29 passed, record 20 of 20); r29 gave the same verdicts and figures | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT on the netlist activity, clock network 3.88 mW at full load at TT (1.0: 5.26) and 0.208 mW leakage at SS idle (1.0: 1.367); every project check passed |
+
+Release 1.1's figures in this README come from runs r28 (commit 9316c50)
+and r29 (commit ecd81ad, the same design and flow), and release 1.0's from
+runs r23 to r25 (commits 8c16353 and 6f82996); each table names its run.
 
 The repository holds only its main branch, so the tag v1.0 is not in it.
 Release 1.0 is rebuilt from commit 9b4802e: clone the repository, check out
@@ -35,6 +39,97 @@ alone took 4 hours 16 minutes in r24 beside other work
 signoff/murten_rob.toml --release` then judges that database. The check-power
 of 9b4802e judges the ratio on the propagated activity; the netlist measure
 that 1.0 misses came later (commit 6f82996).
+
+## Release 1.1
+
+Release 1.1 is the released block rebuilt for power, with the function
+exactly as released: the RTL and the testbench are those of 1.0, and the
+testbench is part of the locked files. Its design and flow are those of
+commit 8ba88be; 9316c50 adds only records. `make signoff` in a fresh clone
+of 9316c50 with build/ empty ended SIGNOFF PASS with every project check
+passing, and `signoff run --release` on that database passed, with all 20
+recorded figures repeated (run r28, runs/r28_release.rst). The same `make
+signoff` in a fresh clone of ecd81ad, which changes only records and this
+file, on a replacement machine (run r29, runs/r29_repeat.rst) again ended SIGNOFF PASS (28 passed, the same 18 recorded figures) with every project check passing, and its release run passed too (29 passed, record 20 of 20).
+
+What changed against 1.0:
+- check-power judges the idle ratio on the routed netlist's own activity
+  (commit 6f82996): the workload test runs on the netlist in Verilator
+  without delays, every net's toggles in the full-load and idle windows go to
+  OpenSTA, and every register must toggle exactly as in an RTL run from the
+  same state, which shows that the zero-delay run has no race between gated
+  and ungated registers. On 1.0's database this measure gives 19.21% at SS,
+  over the limit (runs/r25_power_netlist.rst).
+- The clock tree is built for power (commits 2f6464b and 9e57be8,
+  doc/plan.rst, Clock tree for power): fine gates at their registers, flat
+  LVT gated branches, LVT leaves sized to their load, SLVT only from the mux
+  to the builder's levels above the leaves, and no dummy loads
+  (runs/r26_power_tree.rst). Its review rows are CT-1 to CT-12 in
+  doc/design_review.rst.
+- The flow's hold repair allows 20 ps on port paths (commit 10c716d), since
+  OpenROAD credits reconvergence on the clock path that a port's reference
+  register shares with the capture register and sign-off credits none; the
+  ECO frees the hold delay cells only for its hold step (commit 8ba88be); the
+  fault verdict of check-switching-netlist also reads the bench's phase
+  figures (runs/r27_release.rst).
+
+The targets of the power work and the specification's targets, from release
+1.1's runs beside 1.0's. r28 ran at 9316c50 and r29 at ecd81ad, with the
+same design and flow; where both are named they gave the same figure, and
+figures that only r29's record holds name r29 alone:
+
+| target | limit | 1.0 (r24, r25) | 1.1 | run |
+|---|---|---|---|---|
+| idle / full-load standard-cell power, mode high, netlist activity | <= 15% at SS and at TT | **19.21% at SS, missed**; 8.48% at TT (r25) | 12.29% at SS (1.327 of 10.80 mW), 7.67% at TT (0.967 of 12.60 mW) | check-power, r28 and r29 |
+| clock network leakage, idle window, SS | <= 0.6 mW | 1.367 mW (r25) | 0.208 mW | check-power, r28 and r29 |
+| clock network power, full load, TT, netlist activity | at least 20% below 1.0 | 5.263 mW (r25) | 3.881 mW (26.3% below) | check-power, r28 and r29 |
+| setup slack, every mode and corner, routed | >= 0 | +6.2 ps (high, SS) | +4.4 ps (high, SS) | signoff slack, r28, r29 |
+| hold slack, every mode and corner, routed | >= 0 | +4.7 ps (FF) | +2.7 ps (FF); mode shift +20.2 ps at SS | signoff slack, r28, r29 |
+| clock slew at sinks | <= 60 ps at TT | 40.7 ps | 47.2 ps, 0 of 15,924 pins over | signoff clocks, r28, r29 |
+| insertion delay, each PLL pin to every sink | <= 420 ps | 376.7 / 384.9 ps (high / low) | 375.8 / 378.2 ps | check-clock, r28, r29 |
+| clock skew, modes high and low, SRAM clock pins in | <= 80 ps | 66.6 ps | 67.0 ps; SRAM clock pins at 320.2 to 333.4 ps, inside the registers' 308.8 to 378.2 ps | check-clock, r29 |
+| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | 997.6 | signoff goals, r28, r29 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | signoff mutants, r29 |
+| coverage of lines and branches | >= 90% | 98.6%, 97.7% | 98.6%, 97.7% | signoff coverage, r29 |
+| SLVT share of cells | <= 28% | 6.40% | 2.14% | check-slvt, r28, r29 |
+| static IR drop per rail | <= 2.5% | 1.74% | 1.74% (VSS), 1.58% (VDD) | signoff ir, r28, r29 |
+| utilization at floorplan | 54% | 53.98% (57.80% at the end) | 53.98% (56.02% at the end) | check-utilization, r28, r29 |
+| scan chain length | <= 300 flops | 286 (56 chains) | 286 (56 chains) | check-scan, r29 |
+| shortest core_clk pulse in rate switches | >= 555 ps | 555 ps | 555 ps | check-switching, r29 |
+| rate switches on the routed netlist, SDF at SS and FF | no phase shorter than with mac_clk steady | none shorter | none shorter; shortest high / low at an ungated register pin 603 / 508 ps at SS | check-switching-netlist, r28, r29 |
+| control outputs known after reset (four-state) | no X | pass | pass | check-xcheck, r28, r29 |
+| clock tree cells (SLVT), dummy loads | plan: SLVT only where the insertion budget needs it | 2,705 (2,488), 1,238 | 2,191 (227), 0; 1,426 leaf nets of 11.0 sinks | clock_tree_stats, r29 |
+| cell area without macros; sign-off power at TT | none | 11,519 um2; 53.36 mW | 11,072 um2; 51.75 mW | signoff record, r28, r29 |
+
+Closed in 1.1: the idle ratio on the netlist's own activity at SS and TT;
+the clock tree for power with its review; the port hold of mode shift at SS
+that r26 missed; the ECO's setup miss of r27; the fault verdict of the
+switching check; release 1.1 itself (r28), with the README's release table
+and how 1.0 is rebuilt.
+
+Open in 1.1, noticed and left alone:
+- The tree stage's repair and the global-route stage also free the hold
+  delay cells before their slew and setup repair; there the parasitics are
+  estimated from the placement, so a weak repeater is seen as slow, and in
+  r27 and r28 every delay cell of the routed database before the ECO is a
+  hold cell (3,189 from the tree repair, 12 from global routing). Left as it
+  is, since a change there means a new run from the tree stage.
+- The ECO's detailed route can stop on a pin without access (DRT-1231) on a
+  cell that no earlier run named; the stage then lists the cell and runs
+  again, at the cost of the stopped attempt (about 33 minutes in r27). r28
+  and r29 ran in one attempt.
+- Beyond its figures, item 3 of the power work changed nothing: the tree
+  needs 3,189 hold delay cells after the tree repair (1.0: 3,276); 280 of
+  15,924 registers (1.8%) are clocked in the idle window; at SS in the idle
+  window the combinational cells leak 0.255 mW, 0.120 mW of it SLVT (r27).
+  No change to the leakage stage's thresholds was made, since both ratios
+  are met.
+- The netlist activity has no cell delays, so glitches are not counted, as
+  in sign-off's own power check; the SDF-timed Icarus method of the
+  switching check cannot run the testbench (Icarus 13 rejects its unpacked
+  structs and classes).
+- The SRAMs have typical-only models, so every figure through them is an
+  estimate (doc/integration.rst, Estimates and open items).
 
 ## Release 1.0
 
@@ -193,89 +288,6 @@ tried; none can differ at the ports, for these reasons.
   by a cycle within the round-robin order, and wheel_busy holding the desc
   root gate open, which changes power only.
 
-## Work towards release 1.1
-
-Release 1.1 changes the released block for power, with the function exactly
-as released: the RTL and the testbench are unchanged, and the testbench is
-now part of the locked files. Three things have changed so far, and the
-release's own run has been made once.
-
-- check-power judges the idle ratio on the routed netlist's own activity
-  (commit 6f82996). The workload test runs on the netlist in Verilator
-  without delays, every net's toggles in the full-load and idle windows go to
-  OpenSTA, and every register must toggle exactly as in an RTL run from the
-  same state, which shows that the zero-delay run has no race between gated
-  and ungated registers. The SDF-timed Icarus method of the switching check
-  cannot run this testbench (Icarus 13 rejects its unpacked structs and
-  classes). On release 1.0's database the ratio is 19.21% at SS, over the
-  limit, and 8.48% at TT; the standard cells take 14.00 mW at full load at
-  TT, within 1.8% of sign-off's own netlist figure, where the propagated
-  estimate gave 21.4 mW (runs/r25_power_netlist.rst).
-- The clock tree is built for power (commits 2f6464b and 9e57be8,
-  doc/plan.rst, Clock tree for power): fine gates at their registers, flat
-  LVT gated branches, LVT leaves sized to their load, SLVT only from the mux
-  to the builder's levels above the leaves, and no dummy loads.
-  Built from release 1.0's placement and routed (run r26,
-  runs/r26_power_tree.rst), it has 2,191 tree cells, 227 of them SLVT, where
-  1.0 had 2,705 and 2,488, and 1,238 dummy loads. On the netlist's own
-  activity the idle ratio is 12.03% at SS and 7.44% at TT, the clock
-  network leaks 0.207 mW at SS (1.0: 1.367 mW) and takes 3.88 mW at full
-  load at TT (1.0: 5.26 mW, 26% less). Insertion is 374.3 / 379.8 ps (modes
-  high / low) with 66.5 ps of skew; the SLVT share of cells fell from 6.40%
-  to 2.12%. The sign-off run on r26 passed 27 checks and failed two: one
-  hold endpoint in mode shift at SS, from scan_in[48] to the first flop of
-  its chain, misses by 0.5 ps, and the record check finds cell area and
-  power moved from 1.0's recorded figures, as a changed tree must.
-- The two misses of r26 were analysed and mended (commit 10c716d,
-  runs/r27_release.rst). The flow's hold repair held port paths to 12 ps more
-  than register paths, but on r26 the flow read 485 port endpoints 17.0 ps
-  above sign-off at SS (OpenROAD credits the clock path that a port's
-  reference register shares with the capture register, sign-off credits
-  none), so the allowance is now 20 ps. The fault run of
-  check-switching-netlist did fail at the mux, but its error line was past
-  the bench's 40-error limit; the check now reads the bench's phase figures
-  too. `make signoff` runs the command and the project's checks side by side.
-- r27, the release's `make signoff` in a fresh clone with build/ empty at
-  10c716d: the flow from synthesis to the GDS took 3 hours 58 minutes,
-  with a first ECO attempt of about 33 minutes that a pin without access
-  stopped in detailed routing. Sign-off passed every check but slack, and
-  hold in mode shift at SS read +20.2 ps (r26: -0.5 ps). The ECO's slew
-  repair had free use of the hold delay cells, put two HB1xp67 on a long
-  net as repeaters, and the routed path from the descriptor store to
-  rel_tdata[85] missed setup by 60.5 ps at SS (6 endpoints). Commit 8ba88be frees the
-  delay cells only for the hold step; its ECO stage, run on r27's own
-  database, passed `signoff run --only slack` (setup +4.4 ps, hold +2.7 ps;
-  a trial in runs/r27_release.rst, the other checks not run on it). The project's checks on
-  r27 all passed: idle ratio 12.29% at SS and 7.67% at TT on the netlist's
-  activity, clock network 3.88 mW at full load at TT (1.0: 5.26 mW) and
-  0.208 mW of leakage in the idle window at SS (1.0: 1.367 mW), insertion
-  376.0 / 378.3 ps with 67.1 ps of skew, SLVT share 2.15%.
-
-Open:
-- Release 1.1 is closed by r28 (runs/r28_release.rst): `make signoff` in a
-  fresh clone at 9316c50 ended SIGNOFF PASS with every project check
-  passing, and `signoff run --release` on its database passed (29 passed,
-  record 20 of 20). The README's 1.0 sections above are kept as 1.0's record.
-- The tree stage's repair and the global-route stage also free the hold
-  delay cells before their slew and setup repair; there the parasitics are
-  estimated from the placement, so a weak repeater is seen as slow, and in
-  r27 every delay cell of the routed database before the ECO is a hold cell
-  (3,189 from the tree repair, 12 from global routing). Left as it is,
-  since a change there means a new run from the tree stage.
-- The ECO's first detailed route stopped on a pin without access
-  (DRT-1231) again in r27, on a cell that r26 never named; the cell is now
-  listed (flow/settings/eco_reroute.tcl), but another change may stop on
-  another pin, at the cost of the stopped attempt (about 33 minutes in
-  r27).
-- Item 3 of the power work, beyond the figures: the tree needs 3,189 hold
-  delay cells after the tree repair in r27 (r26: 3,056; 1.0: 3,276); 280 of
-  15,924 registers (1.8%) are clocked in the idle window; at SS in the idle
-  window the combinational cells leak 0.255 mW, 0.120 mW of it SLVT (r27). No change to the
-  leakage stage's thresholds was made, since both ratios are met.
-- The netlist activity has no cell delays, so glitches are not counted, as
-  in sign-off's own power check; the SDF-timed method cannot run the
-  testbench in Icarus 13.
-
 ## Building and testing
 
 The project needs the installed `signoff` command, which is the project's
@@ -285,7 +297,7 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff`, the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 15 to 27 minutes (18 minutes 19 seconds on a clean clone at 10c716d, beside a flow run) |
+| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff`, the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 15 to 27 minutes (21 minutes on a clean clone at ecd81ad, beside the flow of r29) |
 | `make bench` | the testbench, every run, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place` | synthesis, scan, floorplan, power grid and placement, with timing reports per mode |
@@ -297,6 +309,7 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make report-hold-classes` | the tree stage's hold delay cells by class |
 | `make report-exceptions` | each timing exception of the three modes, with its reason and the endpoints it covers |
 | `make check-power` | the idle ratio at SS and TT, judged on the routed netlist's own activity (the workload test on the netlist in Verilator, every net's toggles in the full-load and idle windows, each register compared with the RTL run), with the power of each group (tree buffers, clock gates, mux, registers, combinational, SRAMs); the RTL activity propagated through the logic is printed beside it as an estimate |
+| `make report-clock-arrivals` | the clock report of check-clock at TT and FF: arrivals at the mux output, the root gates, the registers, the SRAM clock pins, the clock gates and the mux synchronizers (doc/integration.rst, Clocks) |
 | `make report-clock-tree` | the core_clk tree's cells by master and flavour, dummy loads, leaf nets with their sinks and spans, and the clock gates that drive registers directly |
 
 Make `build/` a link to a folder outside the checkout before long runs. Each
