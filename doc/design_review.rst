@@ -8,7 +8,9 @@ a second one of the revised plan. Rows RT-1 to RT-3 are faults that the
 testbench and the switching simulation found in the RTL, where the fix changed
 the plan. Rows CT-1 to CT-12 come from an examination of the clock plan as
 changed for power (Clocks and modes, Clock tree for power), given only the
-requirements and that section. Each row gives the failing case, the fix now
+requirements and that section. Rows ER-1 to ER-25 come from an examination of
+release 1.2's change (Timeouts, Register map, and Release 1.2 with its ECO
+steps), given only the requirements and those sections. Each row gives the failing case, the fix now
 in the Murten-ROB specification and the test or run that covers it. The
 results of those tests are reported in the README.
 
@@ -336,3 +338,180 @@ results of those tests are reported in the README.
      - The port ready and valid flops take the synchronized core reset
        asynchronously.
      - test=reset
+   * - ER-1
+     - The plan counts 100 new registers, while a block of 32 sessions would
+       need 4 + 32 x 4 = 132 and at least nine chains with room.
+     - low
+     - None needed for the change. The block is built with NUM_SESSIONS = 24,
+       so 4 x (24 + 1) = 100 registers. The chains have 795 free places,
+       enough at 40 sessions too.
+     - ECO run r30 (scan chain table)
+   * - ER-2
+     - A rate switch from low to high in mid-tick runs the rest of a
+       400-cycle tick at 900 MHz, so a hole can be skipped about 0.56 us
+       before HOLE_TIMEOUT ticks have passed, and a switch from high to low
+       delays it by up to 1.25 us. The text claimed a delay of the pause at
+       most.
+     - medium
+     - Specified as built: each tick takes the reload that rate_high shows
+       when it starts, and the table gives both bounds. No RTL change, since
+       the change must keep 1.1's timing of ticks.
+     - test=timeouts (switch in both directions)
+   * - ER-3
+     - The reload of a tick that starts during the switch's pause was
+       undefined.
+     - low
+     - A tick takes the reload of rate_high at its start, and rate_high
+       changes as rate_busy falls.
+     - test=timeouts
+   * - ER-4
+     - The longest timeout was given as 4,095 x 65,535 cycles, the earliest
+       skip, while the latest is 4,096 ticks plus 64 cycles.
+     - low
+     - The text gives the latest skip, 298.3 ms and 671.1 ms.
+     - none needed
+   * - ER-5
+     - A tick was called one microsecond, and the 100 ms example set only one
+       reload, so a host could leave TICK_RELOAD_LOW at 400 and get 4.1 ms at
+       rate low.
+     - low
+     - A tick is defined as the reload in cycles, and the example sets both
+       reloads.
+     - none needed
+   * - ER-6
+     - A TICK_RELOAD of 0 was undefined.
+     - medium
+     - A reload of 0 counts as 1, as built.
+     - none (not run; listed as a weakness in the README)
+   * - ER-7
+     - What the tick counter does while HOLE_TIMEOUT is 0 was undefined, so a
+       skip could differ by a tick.
+     - low
+     - The counter is held at the start of a tick while no hole counts or the
+       value is 0, so the tick in progress is dropped.
+     - test=timeouts (0 then 7)
+   * - ER-8
+     - A hole that appears while HOLE_TIMEOUT is 0 is never skipped if its
+       session then goes quiet after a non-zero write.
+     - medium
+     - Specified as built, with the advice to set HOLE_TIMEOUT before
+       sessions are opened. Timing such holes at the write would need a new
+       per-session request in the wheel, outside this change.
+     - test=timeouts (hole that appeared at 0)
+   * - ER-9
+     - A skip granted after a session open but ahead of the open's event can
+       act on the reopened session when an MPDU has left a hole at the same
+       head.
+     - medium
+     - Not changed: the race exists in 1.1 as well and is outside this
+       change. Listed as open in the README.
+     - none (open)
+   * - ER-10
+     - The 64-cycle bound after the tick cannot be checked when many timers
+       expire in one tick under traffic on three links.
+     - medium
+     - Not changed: 1.1's bound and arbitration stay, and the holes run
+       expires a hole in every session under traffic within it.
+     - test=holes
+   * - ER-11
+     - When a HOLE_TIMEOUT write takes effect is tied to an internal
+       handshake, so a bench cannot tell which value a hole that appears
+       around the write gets.
+     - low
+     - Not changed: the collision table's rule of 4 cycles after the
+       handshake stands, and the bench allows either value in that window.
+     - test=timeouts
+   * - ER-12
+     - A core register access in the first ring cycles after core_rst_n rises
+       may get status 1 or 0.
+     - medium
+     - Not changed: the Resets section gives the rule for the first access,
+       which 1.1's reset run tests.
+     - test=reset, test=timeouts (access in the first ring cycle)
+   * - ER-13
+     - A core register access while core_clk is stopped (a clock that never
+       starts) has no defined response.
+     - medium
+     - Not changed by this release: outside the change, and 1.1's behaviour
+       stands.
+     - none (open)
+   * - ER-14
+     - Whether bits above a field are ignored or refused, and what the
+       response returns, was ambiguous.
+     - low
+     - Bits above the field are ignored with status 0, and the response
+       carries the word as written.
+     - test=timeouts (0xFFFF_FFFF, 0x1000, 0xA5A5_A5A5)
+   * - ER-15
+     - Software cannot tell 1.1 from 1.2, since RING_ID is the same.
+     - medium
+     - A write of 0xFFF reads back 0xFF on 1.1 and 0xFFF on 1.2. RING_ID
+       stays, since the change keeps every other register.
+     - test=timeouts (field width)
+   * - ER-16
+     - The signed-off database is full of filler cells, so new cells could
+       not be legalized with every start cell locked.
+     - high
+     - The placement step removes the fillers first, and the final step fills
+       again.
+     - ECO run r30 (8_2_place)
+   * - ER-17
+     - Chains were chosen by location before the new flops were placed.
+     - medium
+     - The steps are reordered: placement, then scan stitching, then repair.
+     - ECO run r30
+   * - ER-18
+     - The chain table was not rewritten, so lengths and inversion would not
+       match the shift simulation.
+     - high
+     - The scan step traces every chain after the insertions and writes a new
+       table.
+     - check-scan on the ECO database
+   * - ER-19
+     - Hold on the new scan links in shift mode at FF was not planned.
+     - high
+     - The repair step repairs hold at both corners with the flow's
+       constraints, which leave scan_en free, and sign-off checks mode shift
+       at SS, TT and FF.
+     - sign-off of the ECO (slack, mode shift)
+   * - ER-20
+     - No timing or antenna repair after the incremental routing.
+     - medium
+     - The ECO's own sign-off checks timing, antennas and routing on the
+       extracted result. A post-route repair round is to be added if a miss
+       remains.
+     - sign-off of the ECO
+   * - ER-21
+     - The gated clocks of the timers gain sinks, and insertion, skew and
+       slew were not rechecked.
+     - medium
+     - Clock tree cells are never resized (only new cells and flavour swaps),
+       and check-clock runs on the ECO database.
+     - check-clock on the ECO database, [frozen] clock_tree
+   * - ER-22
+     - The clock gate enable of each timer, now fed by the 12-bit compare,
+       starts late and ends at a gate with almost no clock latency, and the
+       budget gave no slack figures.
+     - medium
+     - The setup repair covers the enable paths, and the ECO's sign-off gives
+       their slack.
+     - sign-off of the ECO (slack, mode high)
+   * - ER-23
+     - Copied gate and net names can collide with the database's.
+     - medium
+     - Copied cells and nets take the prefix eco12. Only registers keep their
+       names.
+     - ECO run r30 (8_1_patch)
+   * - ER-24
+     - Removed and resized start cells conflict with [frozen].
+     - low
+     - Every removed cell is listed with its cone under [frozen] except. A
+       start cell may only change flavour, which keeps its outline, and any
+       other resize is taken back.
+     - [frozen] in the ECO's sign-off
+   * - ER-25
+     - The ECO plan ended at the GDS, with no verification.
+     - medium
+     - The ECO has its own sign-off configuration, and make signoff runs it
+       with the project's checks on the ECO database.
+     - make signoff

@@ -233,6 +233,68 @@ between HOLE_TIMEOUT and HOLE_TIMEOUT + 1 ticks after it appears, plus at most
 64 cycles: the head moves to the first stored descriptor, skipping the empty
 slots, and the run there is released. A HOLE_TIMEOUT of 0 disables timeouts.
 
+A tick is TICK_RELOAD_HIGH or TICK_RELOAD_LOW cycles of core_clk, one
+microsecond at the reset values, and a reload of 0 counts as 1. The tick
+counter runs only while a hole counts and HOLE_TIMEOUT is not 0. Otherwise it
+is held at the start of a tick, so the first tick after it starts again ends
+one full reload later. A new reload value applies from the next tick that
+starts.
+
+HOLE_TIMEOUT is 12 bits wide from release 1.2 (8 bits in releases 1.0 and
+1.1). The latest skip at the widest setting is 4,096 ticks of 65,535 cycles
+plus 64 cycles, 298.3 ms at rate high and 671.1 ms at rate low. A host that
+follows the 100 ms reorder timeout of common Wi-Fi stacks sets both reloads
+to the same tick length, for example 4,095 ticks with TICK_RELOAD_HIGH at
+21,978 and TICK_RELOAD_LOW at 9,768 (24.42 us at either rate). Software tells
+1.2 from 1.1 by writing 0xFFF to HOLE_TIMEOUT, which reads back 0xFFF on 1.2
+and 0xFF on 1.1, since RING_ID is the same.
+
+A hole appears with the operation on its session (an MPDU of any verdict, a
+BlockAck request, a skip, an open or a close) that leaves a stored
+descriptor behind an empty head, while the head differs from the one that
+the session's count was started for or no count runs. The count then starts
+from the value of HOLE_TIMEOUT at that operation. Later operations that leave
+the same head with a hole keep the count running, and an operation that
+leaves no hole stops it. The cases below are stated for release 1.2 and hold
+for 1.1 with its 8-bit field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - HOLE_TIMEOUT written with a non-zero value while a hole counts
+     - the hole keeps the count that it started with. The new value applies
+       to holes that appear after the write has taken effect.
+   * - HOLE_TIMEOUT written with 0 while a hole counts
+     - no tick is counted and no new skip is requested while the value is 0.
+       A skip that the wheel requested before the write took effect is still
+       carried out when it is arbitrated. An operation on the session while
+       the value is 0 stops its count. If a non-zero value is written before
+       such an operation, the hole goes on from the ticks it had left, with
+       the tick in progress dropped, and a hole whose count had already run
+       out is skipped.
+   * - a hole that appeared while HOLE_TIMEOUT was 0
+     - it is not timed. It is timed from the first operation on its session
+       after a non-zero value was written that leaves a hole. A host should
+       therefore set HOLE_TIMEOUT before it opens sessions.
+   * - rate switch while a hole counts
+     - the count is kept. Each tick takes the reload of the rate that
+       rate_high shows when the tick starts, and rate_high changes as
+       rate_busy falls at the end of the switch. A tick that started before
+       then is counted on whichever clock core_clk runs, and no cycle is
+       counted while core_clk is stopped. With one-microsecond reloads, a
+       switch from low to high can bring the skip forward by up to 0.56 us
+       for such a tick (400 cycles at 900 MHz), and a switch from high to
+       low can delay it by up to 1.25 us (900 cycles at 400 MHz) plus the
+       time core_clk is stopped.
+   * - core reset while a hole counts
+     - every count stops and HOLE_TIMEOUT reads 0 again, together with the
+       session clearing of a core reset. After the reset no skip is made
+       until a session is opened, a non-zero value is written and a hole
+       appears.
+
 Release port
 ------------
 
@@ -353,7 +415,8 @@ Register map
      - HOLE_TIMEOUT
      - RW
      - 0
-     - [7:0] ticks before a hole is skipped; 0 disables
+     - [11:0] ticks before a hole is skipped; 0 disables. Bits [31:12]
+       read 0. Releases 1.0 and 1.1 have [7:0] and read 0 in bits [31:8].
    * - 0x100 + s
      - SESSION[s]
      - RW
@@ -365,7 +428,9 @@ Register map
      - 0
      - [11:0] window start, [23:12] reorder head, [31] enable
 
-Addresses 0x000 to 0x002 are ring-domain registers and answer in any core
+A write sets only the register's field and ignores the bits above it, with
+status 0, and its response carries the data word as written. Addresses 0x000
+to 0x002 are ring-domain registers and answer in any core
 state. The others are core registers. An address that is not listed, or a
 session index at or above NUM_SESSIONS, gets status 2. Writes to RO registers
 get status 2 and change nothing.

@@ -349,7 +349,8 @@ descriptors of the same parity (possible after skipped slots) carries one.
 
 The timeout wheel keeps one timer per session, started when a hole appears and
 counted in ticks of TICK_RELOAD_HIGH or TICK_RELOAD_LOW cycles by rate, so that
-timeouts keep their real time across a rate switch. An expired timer sends a
+timeouts keep their real time across a rate switch. From release 1.2 each timer
+counts 12 bits, loaded from HOLE_TIMEOUT[11:0] (8 bits in 1.0 and 1.1). An expired timer sends a
 skip to the internal requester. The skip carries the head it was set for. P1
 acts on it only if the head is still that one and the hole is still there, so a
 skip that was overtaken by a fill, a BlockAck request or a session open does
@@ -1220,3 +1221,98 @@ move the outline. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and its commit names it. The testbench reaches
 98.1% of the RTL's lines and 97.5% of its branches with no exclusion, and the
 coverage check runs in CI.
+
+Release 1.2
+-----------
+
+Release 1.2 widens HOLE_TIMEOUT from 8 to 12 bits, so that a host can set the
+100 ms reorder timeout of common Wi-Fi stacks with ticks of at most 25 us at
+either rate. The register map and the timeout cases are given in the
+interface specification (Timeouts, Register map). No port, clock, mode or
+other register changes.
+
+The change is made as a functional ECO on the routed database of release 1.1
+(stage 7_eco), whose RTL, testbench and flow stay as they are, so that make
+still rebuilds 1.1. The RTL and testbench changes are patches in eco/ that
+make applies to a copy under build/eco/src. The RTL change is in three
+modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - change
+   * - config_ring
+     - cfg_hole_timeout becomes 12 bits, written from data bits [11:0] and
+       read back in bits [11:0] of the HOLE_TIMEOUT word
+   * - timeout_wheel
+     - each timer's ticks_left becomes 12 bits, with a 12-bit decrement and
+       zero compare. The wheel is enabled when any of the 12 bits is set.
+   * - murten_rob
+     - the 12-bit cfg_hole_timeout between the two
+
+With NUM_SESSIONS = 24 this adds 100 registers: bits [11:8] of
+cfg_hole_timeout and of each of the 24 timers' ticks_left.
+
+ECO steps
+~~~~~~~~~
+
+Each step is a script of its own that saves its database (stage 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - step
+     - action
+   * - synthesis
+     - the patched RTL with 1.1's synthesis script and settings
+   * - cones
+     - the changed endpoints are the registers, clock gate enables and
+       outputs of the new netlist whose fan-in cone reaches a new register,
+       and the new registers. Their cones are traced back to register
+       outputs, macro pins, ports and constants, and stop early at any net
+       that the new netlist computes exactly as 1.1's netlist did and that
+       1.1's database still holds. Buffers are not copied.
+   * - patch
+     - on 1.1's database each changed endpoint's input is disconnected,
+       the gates that then drive nothing are removed (only gates of the old
+       cones can become unloaded), and the cones are copied in. Registers
+       keep their names, and copied cells and nets take the prefix eco12.
+       Each new register is a scan flop of its drive and flavour on the
+       clock and scan enable nets of the next lower bit of its register, so
+       it hangs on its timer's clock gate. No clock gate or clock buffer is
+       added.
+   * - placement
+     - filler cells are removed and every start cell is locked. New cells
+       go to the mean place of the pins that they connect to and are
+       legalized into free sites there.
+   * - scan
+     - each new flop goes into the core chain with fewer than 300 flops
+       that passes nearest to it, just ahead of that chain's nearest flop,
+       and the chain table is written again. No scan port is added.
+   * - repair
+     - slew, capacitance, setup and hold of the new nets, with placement
+       estimates for them and 1.1's extracted parasitics for every other
+       net. Every other net is held, and a start cell may only change its
+       threshold-voltage flavour, which keeps its outline.
+   * - routing
+     - the touched nets, and those of every cell within 0.5 um of a new
+       one, lose their wires and are routed again by incremental global and
+       detailed routing.
+   * - finish
+     - filler cells, extraction, reports and the GDS
+
+Budgets
+~~~~~~~
+
+The core chains hold 285 or 286 flops in 1.1 (55 chains, 15,705 flops). The
+100 new flops need at least seven chains with room, and no chain may pass
+300, so a chain takes a new flop only while it holds fewer than 300. The
+ticks_left bits [11:8] load from HOLE_TIMEOUT and decrement on the timer's
+gated clock like bits [7:0], so their paths are those of the 1.1 timers with a
+12-bit decrement and compare, two more levels of logic than the 8-bit ones at
+900 MHz. The ring read path gains bits [11:8] of HOLE_TIMEOUT in the read mux
+ahead of core_read_data, which is held for the ring node by the access
+handshake as in 1.1.

@@ -1,0 +1,201 @@
+# release 1.2: hole timeout ECO on release 1.1's routed database
+ECO_OUT ?= build/eco
+ECO_SRC = $(ECO_OUT)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-bench eco-sessions eco-synth eco-flow eco-frozen eco-frozen-check
+
+# The patched copy is rewritten only where its content changes, so that the
+# stages after it see the same files as long as the patches stay the same.
+eco-sources:
+	@rm -rf $(ECO_OUT)/src.new && mkdir -p $(ECO_OUT)/src.new
+	@cp -r rtl tb design.json $(ECO_OUT)/src.new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_OUT)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@find $(ECO_OUT)/src.new -name '*.orig' -delete
+	@rsync -rc --delete $(ECO_OUT)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_OUT)/src.new
+	@$(PYTHON_EXE) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_OUT)/design.json.new
+	@if cmp -s $(ECO_OUT)/design.json.new $(ECO_OUT)/design.json; then rm $(ECO_OUT)/design.json.new; \
+	  else mv $(ECO_OUT)/design.json.new $(ECO_OUT)/design.json; fi
+	@$(PYTHON_EXE) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/macros/" not in f))' \
+		$(ECO_OUT)/design.json > $(ECO_OUT)/rtl_files.txt
+
+eco-bench: eco-sources
+	$(ECO_SRC)/tb/run.sh
+
+eco-sessions: eco-sources
+	$(ECO_SRC)/tb/sessions.sh 24
+	$(ECO_SRC)/tb/sessions.sh 32
+	$(ECO_SRC)/tb/sessions.sh 40
+
+# ECO stages on 1.1's routed database, each saving its own. ECO_START_DIR
+# is given on the command line where a sub-make moves FLOW_OUT.
+ECO_START_DIR ?= $(FLOW_OUT)
+ECO_START = $(ECO_START_DIR)/7_eco
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT) FLOW_THREADS=$(FLOW_THREADS) FLOW_SEED=$(FLOW_SEED) \
+	FLOW_SDC=$(FLOW_SDC) ECO_START=$(ECO_START).odb \
+	ECO_START_CHAINS=$(ECO_START_DIR)/scan_chains.list
+ECO_OPENROAD = $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+ECO_SETTINGS = flow/settings/common.tcl eco/settings.tcl
+
+define eco_run
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	@echo "eco: $(1)"
+	@/usr/bin/time -f '$(1) %e s %M kB' -o $(ECO_OUT)/logs/$(1).time $(2) > $(ECO_OUT)/logs/$(1).log 2>&1 \
+		|| { tail -n 30 $(ECO_OUT)/logs/$(1).log; rm -f $@; exit 1; }
+	@cat $(ECO_OUT)/logs/$(1).time
+endef
+
+# the patched copy's RTL files, read when a recipe runs
+ECO_RTL_FILES = $$(cat $(ECO_OUT)/rtl_files.txt)
+
+# synthesis of the patched RTL with 1.1's script and settings
+$(ECO_OUT)/synth.sha: eco-sources flow-force
+	$(call flow_hash,$(ECO_RTL_FILES) flow/settings/common.tcl flow/settings/synth.tcl flow/scripts/synth.tcl)
+
+$(ECO_OUT)/synth/1_synth.v: $(ECO_OUT)/synth.sha
+	$(call eco_run,8_0_synth,env FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT)/synth FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_SEED=$(FLOW_SEED) FLOW_RTL_FILES="$(ECO_RTL_FILES)" FLOW_RTL_INCLUDES= FLOW_RTL_DEFINES= \
+		yosys -q -l $(ECO_OUT)/logs/8_0_synth.yosys.log -c flow/scripts/synth.tcl)
+
+eco-synth: $(ECO_OUT)/synth/1_synth.v
+
+# changed endpoints and their cones
+ECO_LEFS = $(BACKEND_LEFS)
+
+$(ECO_OUT)/cones.sha: $(ECO_OUT)/synth/1_synth.v $(ECO_START).odb flow-force
+	$(call flow_hash,$< $(ECO_START_DIR)/1_synth.v $(ECO_START).v eco/scripts/cones.py)
+
+$(ECO_OUT)/cones.json: $(ECO_OUT)/cones.sha
+	@echo $(ECO_LEFS) > $(ECO_OUT)/lefs.txt
+	$(call eco_run,8_0_cones,$(PYTHON_EXE) eco/scripts/cones.py $(ECO_OUT)/synth/1_synth.v $(ECO_START_DIR)/1_synth.v \
+		$(ECO_START).v $(ECO_OUT)/lefs.txt $@)
+
+# cones into the database
+$(ECO_OUT)/patch.sha: $(ECO_OUT)/cones.json flow-force
+	$(call flow_hash,$< $(ECO_START).odb $(ECO_SETTINGS) eco/scripts/patch.tcl)
+
+$(ECO_OUT)/8_1_patch.odb: $(ECO_OUT)/patch.sha
+	$(call eco_run,8_1_patch,$(ECO_OPENROAD) eco/scripts/patch.tcl)
+
+# placement of the new cells
+$(ECO_OUT)/place.sha: $(ECO_OUT)/8_1_patch.odb flow-force
+	$(call flow_hash,$< $(ECO_SETTINGS) eco/scripts/place.tcl)
+
+$(ECO_OUT)/8_2_place.odb: $(ECO_OUT)/place.sha
+	$(call eco_run,8_2_place,$(ECO_OPENROAD) eco/scripts/place.tcl)
+
+# scan stitching of the new flops
+$(ECO_OUT)/scan.sha: $(ECO_OUT)/8_2_place.odb flow-force
+	$(call flow_hash,$< $(ECO_START_DIR)/scan_chains.list $(ECO_SETTINGS) flow/settings/scan.tcl eco/scripts/scan.tcl)
+
+$(ECO_OUT)/8_3_scan.odb $(ECO_OUT)/scan_chains.list &: $(ECO_OUT)/scan.sha
+	$(call eco_run,8_3_scan,$(ECO_OPENROAD) eco/scripts/scan.tcl)
+
+# slew, setup and hold repair of the changed nets
+$(ECO_OUT)/repair.sha: $(ECO_OUT)/8_3_scan.odb flow-force
+	$(call flow_hash,$< $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/cts.tcl \
+		flow/scripts/hold_fix.tcl eco/scripts/repair.tcl)
+
+$(ECO_OUT)/8_4_repair.odb: $(ECO_OUT)/repair.sha
+	$(call eco_run,8_4_repair,$(ECO_OPENROAD) eco/scripts/repair.tcl)
+
+# incremental routing of the changed nets
+$(ECO_OUT)/route.sha: $(ECO_OUT)/8_4_repair.odb flow-force
+	$(call flow_hash,$< $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/route.tcl)
+
+$(ECO_OUT)/8_5_route.odb: $(ECO_OUT)/route.sha
+	$(call eco_run,8_5_route,env ECO_ROUTE_INPUT=8_4_repair ECO_ROUTE_OUTPUT=8_5_route \
+		ECO_ROUTE_TOUCHED="touched_patch.txt touched_scan.txt touched_repair.txt" \
+		ECO_ROUTE_CELLS="added_cells.txt repair_cells.txt" \
+		$(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+		eco/scripts/route.tcl)
+
+# fill, extraction and reports
+$(ECO_OUT)/finish.sha: $(ECO_OUT)/8_5_route.odb flow-force
+	$(call flow_hash,$< $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/finish.tcl flow/scripts/net_names.tcl \
+		eco/scripts/finish.tcl)
+
+$(ECO_OUT)/8_eco.odb $(ECO_OUT)/8_eco.def $(ECO_OUT)/8_eco.v $(ECO_OUT)/8_eco.spef &: $(ECO_OUT)/finish.sha
+	$(call eco_run,8_6_finish,env ECO_FINISH_INPUT=8_5_route $(ECO_OPENROAD) eco/scripts/finish.tcl)
+
+# The GDS streams from the ECO's folder, so its layer file names the LEFs
+# from there.
+$(ECO_OUT)/8_eco.gds: $(ECO_OUT)/8_eco.def $(BACKEND_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+		--output $(ECO_OUT)/klayout.lyt --lef-files $(BACKEND_LEFS) --reference-dir $(ECO_OUT)
+	$(call eco_run,8_eco_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$< -rd in_files="$(BACKEND_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(ECO_OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# The [frozen] table lists every removed cell and new flop of the run, and
+# the ECO fails when the committed table no longer matches.
+ECO_FROZEN = signoff/murten_rob_eco.frozen.toml
+
+eco-frozen: $(ECO_OUT)/8_1_patch.odb
+	$(PYTHON_EXE) eco/scripts/frozen.py $(ECO_OUT)/reports/removed_cells.txt $(ECO_OUT)/reports/clock_siblings.txt $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_OUT)/8_1_patch.odb
+	@$(PYTHON_EXE) eco/scripts/frozen.py $(ECO_OUT)/reports/removed_cells.txt $(ECO_OUT)/reports/clock_siblings.txt \
+		$(ECO_OUT)/frozen.toml > /dev/null
+	@cmp -s $(ECO_OUT)/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from this run's removed cells and new flops (make eco-frozen)"; exit 1; }
+
+eco-flow: $(ECO_OUT)/8_eco.gds eco-frozen-check
+	@cat $(ECO_OUT)/logs/*.time | tee $(ECO_OUT)/reports/stage_times.txt
+
+# project checks on the ECO database, with the patched copy's benches
+ECO_DB = $(ECO_OUT)/8_eco.odb
+ECO_CHECK_ENV = REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_OUT)/8_eco.spef $(FLOW_ENV)
+ECO_SIGNOFF_CHECKS = eco-check-clock eco-check-slvt eco-check-utilization eco-check-power eco-check-scan \
+	eco-check-switching eco-check-switching-netlist eco-check-xcheck
+
+.PHONY: eco-views eco-signoff-run eco-signoff-checks $(ECO_SIGNOFF_CHECKS)
+
+eco-check-clock: $(ECO_DB)
+	$(ECO_CHECK_ENV) openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+eco-check-slvt: $(ECO_DB)
+	REPORT_DB=$(ECO_DB) openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+eco-check-utilization: $(ECO_DB) $(ECO_START_DIR)/2_2_floorplan.odb
+	FLOORPLAN_DB=$(ECO_START_DIR)/2_2_floorplan.odb REPORT_DB=$(ECO_DB) \
+		openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+eco-check-power: $(ECO_DB) eco-sources
+	$(ECO_SRC)/tb/power/activity.sh
+	$(ECO_SRC)/tb/power/netlist_activity.sh $(abspath $(ECO_OUT)/8_eco.v)
+	$(ECO_CHECK_ENV) POWER_ACTIVITY=$(ECO_SRC)/build/power POWER_ESTIMATE=1 \
+		openroad -no_init -no_splash -exit -threads 1 scripts/power_ratio.tcl
+	$(ECO_CHECK_ENV) POWER_NETLIST_ACTIVITY=$(ECO_SRC)/build/power_netlist \
+		openroad -no_init -no_splash -exit -threads 1 scripts/power_netlist.tcl
+
+eco-check-scan: $(ECO_DB) $(ECO_OUT)/scan_chains.list
+	FLOW_OUT=$(ECO_OUT) SCAN_DB=$(ECO_DB) tb/scan_shift.sh
+
+eco-check-switching: eco-sources
+	$(ECO_SRC)/tb/switch.sh
+
+eco-check-xcheck: eco-sources
+	$(ECO_SRC)/tb/xcheck.sh
+
+# hand-off views of the ECO database, by the flow's own rules
+eco-views: $(ECO_DB) $(ECO_OUT)/8_eco.gds
+	$(MAKE) --no-print-directory views FLOW_OUT=$(ECO_OUT) VIEW_STAGE=8_eco VIEWS_DIR=$(ECO_OUT)/views \
+		ECO_START_DIR=$(ECO_START_DIR)
+
+# The rate-switching simulation of 1.1 runs on the ECO netlist unchanged,
+# since it writes no timeout register.
+eco-check-switching-netlist: eco-views
+	$(MAKE) --no-print-directory check-switching-netlist FLOW_OUT=$(ECO_OUT) VIEW_STAGE=8_eco \
+		VIEWS_DIR=$(ECO_OUT)/views ECO_START_DIR=$(ECO_START_DIR)
+
+eco-signoff-run: eco-flow
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco
+
+eco-signoff-checks: eco-flow
+	@failed=; for check in $(ECO_SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check FLOW_THREADS=$(FLOW_THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

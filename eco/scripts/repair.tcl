@@ -1,0 +1,135 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]/../flow
+source $flow_dir/settings/common.tcl
+source $flow_dir/settings/cts.tcl
+source [file dirname [file normalize [info script]]]/../settings.tcl
+
+set input_db $output_dir/8_3_scan.odb
+set sdc_file $::env(FLOW_SDC)
+source $flow_dir/scripts/timing.tcl
+source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/hold_fix.tcl
+set block [ord::get_db_block]
+
+# Every net takes placement estimates here, since 1.1's extracted values no
+# longer fit the nets whose pins changed. On the patched database they read
+# the worst setup path of the core clock at -0.2 ps after the slew repair,
+# against -16.3 ps with 1.1's values read over them; the routed result is
+# judged on its own extraction.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set report $output_dir/reports/8_4_repair.rpt
+file delete $report
+report_slack placed $report
+
+# Only new cells and the nets that the patch touched may change, so that no
+# start cell is resized or moved and the clock tree stays as it is.
+set free_nets {}
+foreach step {patch scan} {
+  set channel [open $output_dir/reports/touched_$step.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set free_nets $name 1
+  }
+  close $channel
+}
+set new_cells {}
+set channel [open $output_dir/reports/added_cells.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict set new_cells [lindex $line 0] 1
+}
+close $channel
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]]} {
+    lappend start_cells $inst
+  }
+}
+set fixed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
+    lappend fixed_nets [$net getName]
+  }
+}
+foreach name $fixed_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+puts "nets held: [llength $fixed_nets], nets free: [dict size $free_nets]"
+
+# slew, capacitance and setup, with the delay cells kept for hold
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $repair_dont_use
+repair_design -verbose
+repair_timing -setup -setup_margin $eco_repair_setup_margin -skip_gate_cloning -max_passes $eco_repair_passes -verbose
+unset_dont_use $hold_cells
+set hold_cells_inserted [bulk_hold_fix $eco_repair_hold_margin 1 $eco_max_displacement eco12_hold 0]
+puts "hold delay cells: $hold_cells_inserted"
+
+# A start cell may only change its threshold-voltage flavour, which keeps
+# its outline and pins, since it must not move and its wires stay. Any other
+# resize is taken back.
+set reverted 0
+set swapped 0
+foreach inst $start_cells {
+  set old_name [dict get $before [$inst getName]]
+  set new_name [[$inst getMaster] getName]
+  if {$new_name eq $old_name} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_(SL|L|R)$} $new_name {}] eq [regsub {_ASAP7_75t_(SL|L|R)$} $old_name {}]} {
+    incr swapped
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $old_name]
+    incr reverted
+  }
+}
+puts "start cells swapped in flavour: $swapped, resized and taken back: $reverted"
+
+# new cells are legalized with every other cell locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $eco_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $output_dir/reports/8_4_repair_legality.rpt
+puts "cells added by the repair: [llength $changed]"
+
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set channel [open $output_dir/reports/touched_repair.txt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+set channel [open $output_dir/reports/repair_cells.txt w]
+foreach inst $changed {
+  puts $channel "[$inst getName] [[$inst getMaster] getName]"
+}
+close $channel
+
+foreach name $fixed_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+estimate_parasitics -placement
+report_slack repaired $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
+
+write_db $output_dir/8_4_repair.odb
