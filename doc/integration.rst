@@ -14,6 +14,34 @@ come from r29. Figures that name release 1.0's runs (r23, r24) were not
 measured again on 1.1; the RTL, the ports, the constraints and the outline
 are the same in both releases.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one register field. HOLE_TIMEOUT is 12 bits wide
+([11:0], bits [31:12] read 0) where 1.0 and 1.1 have 8, so that a host can
+set a 100 ms reorder timeout at either rate (Murten-ROB interface, Timeouts
+and Register map). Software tells 1.2 from 1.1 by writing 0xFFF and reading
+it back, since RING_ID is the same. Ports, pins, pin order, outline, clocks,
+modes and the other registers are those of 1.1.
+
+The change is an ECO on 1.1's routed database. It adds 100 flops (bits
+[11:8] of HOLE_TIMEOUT and of each of the 24 timers), each on the clock net
+of the bit below it, so no clock gate or clock buffer is added. The flops
+join nine existing core chains, four of which then hold 300 flops, and the
+scan ports stay as they are. Release 1.1 holds no spare cells, so the ECO
+places new cells in the free sites and changes the base layers. A change
+made this way after masks would need every layer.
+
+Release 1.2 is not handed off yet. Its layout has not been signed off, and
+its views have not been built (run r30). Once they are, chip integration
+must rerun the following with the 1.2 views, since the netlist and the
+parasitics change while the LEF's pins do not: chip timing with the new
+Liberty, SPEF and SDF views in every mode and corner, gate-level simulation
+with the new netlist, scan pattern generation and the chain table (lengths,
+order and inversion of the nine chains change), power with the new netlist,
+and chip DRC and LVS with the new GDS. Firmware that sets HOLE_TIMEOUT above
+255 needs 1.2.
+
 Clocks
 ------
 

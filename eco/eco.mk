@@ -36,7 +36,7 @@ ECO_START = $(ECO_START_DIR)/7_eco
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT) FLOW_THREADS=$(FLOW_THREADS) FLOW_SEED=$(FLOW_SEED) \
 	FLOW_SDC=$(FLOW_SDC) ECO_START=$(ECO_START).odb \
 	ECO_START_CHAINS=$(ECO_START_DIR)/scan_chains.list
-ECO_OPENROAD = $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+ECO_OPENROAD = env $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 ECO_SETTINGS = flow/settings/common.tcl eco/settings.tcl
 
 define eco_run
@@ -55,6 +55,7 @@ $(ECO_OUT)/synth.sha: eco-sources flow-force
 	$(call flow_hash,$(ECO_RTL_FILES) flow/settings/common.tcl flow/settings/synth.tcl flow/scripts/synth.tcl)
 
 $(ECO_OUT)/synth/1_synth.v: $(ECO_OUT)/synth.sha
+	@mkdir -p $(ECO_OUT)/synth/reports $(ECO_OUT)/synth/logs
 	$(call eco_run,8_0_synth,env FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT)/synth FLOW_THREADS=$(FLOW_THREADS) \
 		FLOW_SEED=$(FLOW_SEED) FLOW_RTL_FILES="$(ECO_RTL_FILES)" FLOW_RTL_INCLUDES= FLOW_RTL_DEFINES= \
 		yosys -q -l $(ECO_OUT)/logs/8_0_synth.yosys.log -c flow/scripts/synth.tcl)
@@ -94,31 +95,66 @@ $(ECO_OUT)/8_3_scan.odb $(ECO_OUT)/scan_chains.list &: $(ECO_OUT)/scan.sha
 	$(call eco_run,8_3_scan,$(ECO_OPENROAD) eco/scripts/scan.tcl)
 
 # slew, setup and hold repair of the changed nets
+ECO_REPAIR_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/cts.tcl flow/scripts/hold_fix.tcl eco/scripts/repair.tcl
+ECO_TOUCHED = touched_patch.txt touched_scan.txt touched_8_4_repair.txt
+ECO_CELLS = added_cells.txt cells_8_4_repair.txt
+
 $(ECO_OUT)/repair.sha: $(ECO_OUT)/8_3_scan.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/cts.tcl \
-		flow/scripts/hold_fix.tcl eco/scripts/repair.tcl)
+	$(call flow_hash,$< $(ECO_START).spef $(ECO_REPAIR_INPUTS) eco/scripts/spef_filter.py)
 
 $(ECO_OUT)/8_4_repair.odb: $(ECO_OUT)/repair.sha
-	$(call eco_run,8_4_repair,$(ECO_OPENROAD) eco/scripts/repair.tcl)
+	$(PYTHON_EXE) eco/scripts/spef_filter.py $(ECO_START).spef $(ECO_OUT)/start_untouched.spef \
+		$(ECO_OUT)/reports/touched_patch.txt $(ECO_OUT)/reports/touched_scan.txt
+	$(call eco_run,8_4_repair,env ECO_REPAIR_INPUT=8_3_scan ECO_REPAIR_OUTPUT=8_4_repair \
+		ECO_REPAIR_SPEF=$(ECO_OUT)/start_untouched.spef ECO_REPAIR_TOUCHED="touched_patch.txt touched_scan.txt" \
+		ECO_REPAIR_CELLS=added_cells.txt $(ECO_OPENROAD) eco/scripts/repair.tcl)
 
 # incremental routing of the changed nets
+ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	eco/scripts/route.tcl
+ECO_ROUTE_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/route.tcl
+
 $(ECO_OUT)/route.sha: $(ECO_OUT)/8_4_repair.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/route.tcl)
+	$(call flow_hash,$< $(ECO_ROUTE_INPUTS))
 
 $(ECO_OUT)/8_5_route.odb: $(ECO_OUT)/route.sha
 	$(call eco_run,8_5_route,env ECO_ROUTE_INPUT=8_4_repair ECO_ROUTE_OUTPUT=8_5_route \
-		ECO_ROUTE_TOUCHED="touched_patch.txt touched_scan.txt touched_repair.txt" \
-		ECO_ROUTE_CELLS="added_cells.txt repair_cells.txt" \
-		$(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-		eco/scripts/route.tcl)
+		ECO_ROUTE_TOUCHED="$(ECO_TOUCHED)" ECO_ROUTE_CELLS="$(ECO_CELLS)" $(ECO_ROUTE))
 
-# fill, extraction and reports
-$(ECO_OUT)/finish.sha: $(ECO_OUT)/8_5_route.odb flow-force
-	$(call flow_hash,$< $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/finish.tcl flow/scripts/net_names.tcl \
-		eco/scripts/finish.tcl)
+# fill and extraction, for the repair round on the routed wires
+ECO_FINISH_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/finish.tcl flow/scripts/net_names.tcl \
+	eco/scripts/finish.tcl
+
+$(ECO_OUT)/extract.sha: $(ECO_OUT)/8_5_route.odb flow-force
+	$(call flow_hash,$< $(ECO_FINISH_INPUTS))
+
+$(ECO_OUT)/8_6_extract.odb $(ECO_OUT)/8_6_extract.spef &: $(ECO_OUT)/extract.sha
+	$(call eco_run,8_6_extract,env ECO_FINISH_INPUT=8_5_route ECO_FINISH_OUTPUT=8_6_extract \
+		$(ECO_OPENROAD) eco/scripts/finish.tcl)
+
+# setup and hold repair on the extracted wires, and the changed nets routed
+# again
+$(ECO_OUT)/timing.sha: $(ECO_OUT)/8_6_extract.odb $(ECO_OUT)/8_6_extract.spef flow-force
+	$(call flow_hash,$(ECO_OUT)/8_6_extract.odb $(ECO_OUT)/8_6_extract.spef $(ECO_REPAIR_INPUTS))
+
+$(ECO_OUT)/8_7_timing.odb: $(ECO_OUT)/timing.sha
+	$(call eco_run,8_7_timing,env ECO_REPAIR_INPUT=8_6_extract ECO_REPAIR_OUTPUT=8_7_timing \
+		ECO_REPAIR_SPEF=$(ECO_OUT)/8_6_extract.spef ECO_REPAIR_TOUCHED="$(ECO_TOUCHED)" \
+		ECO_REPAIR_CELLS="$(ECO_CELLS)" $(ECO_OPENROAD) eco/scripts/repair.tcl)
+
+$(ECO_OUT)/reroute.sha: $(ECO_OUT)/8_7_timing.odb flow-force
+	$(call flow_hash,$< $(ECO_ROUTE_INPUTS))
+
+$(ECO_OUT)/8_8_route.odb: $(ECO_OUT)/reroute.sha
+	$(call eco_run,8_8_route,env ECO_ROUTE_INPUT=8_7_timing ECO_ROUTE_OUTPUT=8_8_route \
+		ECO_ROUTE_TOUCHED=touched_8_7_timing.txt ECO_ROUTE_CELLS=cells_8_7_timing.txt $(ECO_ROUTE))
+
+# fill, extraction and reports of the ECO database
+$(ECO_OUT)/finish.sha: $(ECO_OUT)/8_8_route.odb flow-force
+	$(call flow_hash,$< $(ECO_FINISH_INPUTS))
 
 $(ECO_OUT)/8_eco.odb $(ECO_OUT)/8_eco.def $(ECO_OUT)/8_eco.v $(ECO_OUT)/8_eco.spef &: $(ECO_OUT)/finish.sha
-	$(call eco_run,8_6_finish,env ECO_FINISH_INPUT=8_5_route $(ECO_OPENROAD) eco/scripts/finish.tcl)
+	$(call eco_run,8_9_finish,env ECO_FINISH_INPUT=8_8_route ECO_FINISH_OUTPUT=8_eco $(ECO_OPENROAD) eco/scripts/finish.tcl)
 
 # The GDS streams from the ECO's folder, so its layer file names the LEFs
 # from there.
@@ -150,7 +186,9 @@ ECO_CHECK_ENV = REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_OUT)/8_eco.spef $(FLOW_ENV
 ECO_SIGNOFF_CHECKS = eco-check-clock eco-check-slvt eco-check-utilization eco-check-power eco-check-scan \
 	eco-check-switching eco-check-switching-netlist eco-check-xcheck
 
-.PHONY: eco-views eco-signoff-run eco-signoff-checks $(ECO_SIGNOFF_CHECKS)
+ECO_IMAGE ?= runs/r30_routed.png
+
+.PHONY: eco-image eco-views eco-signoff-run eco-signoff-checks $(ECO_SIGNOFF_CHECKS)
 
 eco-check-clock: $(ECO_DB)
 	$(ECO_CHECK_ENV) openroad -no_init -no_splash -exit scripts/clock_report.tcl
@@ -199,3 +237,10 @@ eco-signoff-checks: eco-flow
 	  $(MAKE) --no-print-directory $$check FLOW_THREADS=$(FLOW_THREADS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the ECO's picture: the routed block with its new cells marked
+eco-image: $(ECO_DB)
+	cat $(ECO_OUT)/reports/added_cells.txt $(ECO_OUT)/reports/cells_8_4_repair.txt \
+		$(ECO_OUT)/reports/cells_8_7_timing.txt > $(ECO_OUT)/reports/new_cells.txt
+	$(MAKE) --no-print-directory floorplan-image FLOORPLAN_IMAGE_DB=$(ECO_DB) FLOORPLAN_IMAGE=$(ECO_IMAGE) \
+		IMAGE_MARKED=$(ECO_OUT)/reports/new_cells.txt IMAGE_MARKED_LABEL="cells added by the 1.2 ECO"

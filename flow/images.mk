@@ -10,6 +10,7 @@ IMAGE_WIDTH ?= 900
 # flow stage, so they can also be drawn from a kept copy of a run.
 floorplan-image:
 	IMAGE_DB=$(FLOORPLAN_IMAGE_DB) IMAGE_FILE=$(FLOORPLAN_IMAGE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+		IMAGE_MARKED=$(IMAGE_MARKED) IMAGE_MARKED_LABEL="$(IMAGE_MARKED_LABEL)" \
 		openroad -python -no_init -no_splash -exit flow/scripts/layout_image.py
 
 clock-tree-image:

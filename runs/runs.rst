@@ -211,6 +211,15 @@ Runs
      - 0
      - 0 (router)
      - 11,072 without macros (signoff figure cell_area_um2)
+   * - r30 release 1.2 ECO
+     - this record's commit, on r29's 7_eco
+     - ECO repair (8_4); routing not ended
+     - +4.4 (high, SS, estimates for new nets)
+     - 0
+     - -8.3 (SS), -7.9 (FF), new scan links
+     - not run
+     - not run
+     - not read
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout

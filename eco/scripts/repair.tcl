@@ -3,41 +3,53 @@ source $flow_dir/settings/common.tcl
 source $flow_dir/settings/cts.tcl
 source [file dirname [file normalize [info script]]]/../settings.tcl
 
-set input_db $output_dir/8_3_scan.odb
+set stage $::env(ECO_REPAIR_OUTPUT)
+set input_db $output_dir/$::env(ECO_REPAIR_INPUT).odb
 set sdc_file $::env(FLOW_SDC)
 source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/backend.tcl
 source $flow_dir/scripts/hold_fix.tcl
 set block [ord::get_db_block]
 
-# Every net takes placement estimates here, since 1.1's extracted values no
-# longer fit the nets whose pins changed. On the patched database they read
-# the worst setup path of the core clock at -0.2 ps after the slew repair,
-# against -16.3 ps with 1.1's values read over them; the routed result is
-# judged on its own extraction.
-estimate_parasitics -placement
+# new cells are placed in the room that the filler cells leave
+remove_fillers
+
+# Before routing, nets that the patch touched or made take placement
+# estimates, and every other net keeps 1.1's extracted parasitics, read over
+# the estimates from a copy of 1.1's SPEF without the touched nets, whose old
+# values no longer fit their pins. After routing, the ECO's own extraction
+# serves every net, and the nets that this round changes are estimated.
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_REPAIR_SPEF)
+  }
+}
+eco_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_file
-set report $output_dir/reports/8_4_repair.rpt
+set report $output_dir/reports/$stage.rpt
 file delete $report
 report_slack placed $report
 
 # Only new cells and the nets that the patch touched may change, so that no
 # start cell is resized or moved and the clock tree stays as it is.
 set free_nets {}
-foreach step {patch scan} {
-  set channel [open $output_dir/reports/touched_$step.txt]
+foreach file $::env(ECO_REPAIR_TOUCHED) {
+  set channel [open $output_dir/reports/$file]
   foreach name [split [string trim [read $channel]] "\n"] {
     dict set free_nets $name 1
   }
   close $channel
 }
 set new_cells {}
-set channel [open $output_dir/reports/added_cells.txt]
-foreach line [split [string trim [read $channel]] "\n"] {
-  dict set new_cells [lindex $line 0] 1
+foreach file $::env(ECO_REPAIR_CELLS) {
+  set channel [open $output_dir/reports/$file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    dict set new_cells [lindex $line 0] 1
+  }
+  close $channel
 }
-close $channel
 set start_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_cells [$inst getName]]} {
@@ -62,9 +74,15 @@ foreach inst [$block getInsts] {
 }
 set_dont_use $repair_dont_use
 repair_design -verbose
-repair_timing -setup -setup_margin $eco_repair_setup_margin -skip_gate_cloning -max_passes $eco_repair_passes -verbose
+repair_timing -setup -setup_margin $eco_repair_setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  -max_passes $eco_repair_passes -verbose
+# Hold is repaired wherever it misses, also on a held net: 1.1's scan links
+# read under the margin here, and the repair stops on a held net (RSZ-3017).
+foreach name $fixed_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 unset_dont_use $hold_cells
-set hold_cells_inserted [bulk_hold_fix $eco_repair_hold_margin 1 $eco_max_displacement eco12_hold 0]
+set hold_cells_inserted [bulk_hold_fix $eco_repair_hold_margin 1 $eco_max_displacement eco12_${stage}_hold 0]
 puts "hold delay cells: $hold_cells_inserted"
 
 # A start cell may only change its threshold-voltage flavour, which keeps
@@ -87,23 +105,26 @@ foreach inst $start_cells {
 }
 puts "start cells swapped in flavour: $swapped, resized and taken back: $reverted"
 
-# new cells are legalized with every other cell locked
-set changed {}
+# The ECO's cells, resized ones among them, are legalized with every start
+# cell locked.
 set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+foreach inst $start_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend changed $inst
   }
 }
 detailed_placement -max_displacement $eco_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $output_dir/reports/8_4_repair_legality.rpt
+check_placement -verbose -report_file_name $output_dir/reports/${stage}_legality.rpt
 puts "cells added by the repair: [llength $changed]"
 
 set touched {}
@@ -114,22 +135,18 @@ foreach inst $changed {
     }
   }
 }
-set channel [open $output_dir/reports/touched_repair.txt w]
+set channel [open $output_dir/reports/touched_$stage.txt w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel
-set channel [open $output_dir/reports/repair_cells.txt w]
+set channel [open $output_dir/reports/cells_$stage.txt w]
 foreach inst $changed {
   puts $channel "[$inst getName] [[$inst getMaster] getName]"
 }
 close $channel
 
-foreach name $fixed_nets {
-  [$block findNet $name] setDoNotTouch 0
-}
-
-estimate_parasitics -placement
+eco_parasitics
 report_slack repaired $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
 
-write_db $output_dir/8_4_repair.odb
+write_db $output_dir/$stage.odb

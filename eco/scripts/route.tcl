@@ -78,8 +78,16 @@ foreach other [dict keys $near] {
 }
 puts "cells beside a new one: $neighbours"
 
-# Each such net loses its wires. A pin is detached and attached again, so
-# that the incremental router takes the net, wired or not.
+if {![dict size $dirty]} {
+  puts "no net to route again"
+  write_db $output_dir/$stage.odb
+  exit
+}
+
+# The incremental router takes only nets that change in its own session, so
+# each such net is made again there: a fresh net takes its pins, type and
+# rule, and then its name. Detaching and attaching pins, or moving cells in
+# place, left every net out (GRT-0009: rerouting 0 nets).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 global_route -start_incremental
@@ -87,17 +95,27 @@ dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  set fresh [odb::dbNet_create $block ${name}_eco12_new]
+  $fresh setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $fresh setNonDefaultRule [$net getNonDefaultRule]
   }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/reports/${stage}_congestion.rpt
 puts "nets routed again: [dict size $dirty]"
 
 file delete {*}[glob -nocomplain $output_dir/reports/${stage}_drc.rpt*]
-detailed_route -output_drc $output_dir/reports/${stage}_drc.rpt -droute_end_iteration $route_end_iteration \
+detailed_route -output_drc $output_dir/reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration \
   -or_seed $seed -verbose 1
 set violations 0
 if {[file exists $output_dir/reports/${stage}_drc.rpt]} {
@@ -106,6 +124,7 @@ if {[file exists $output_dir/reports/${stage}_drc.rpt]} {
   close $channel
 }
 puts "router violations: $violations"
+check_antennas -report_file $output_dir/reports/${stage}_antennas.rpt
 if {$violations} {
   write_db $output_dir/${stage}_failed.odb
   error "$violations routing violations remain, see ${stage}_drc.rpt"

@@ -259,6 +259,22 @@ for inst in macros:
     painter.drawText(rect.adjusted(0, size * 1.2, 0, 0), int(pya.Qt.AlignCenter), text[1])
     painter.restore()
 
+# cells named in IMAGE_MARKED (one name first on each line), such as an
+# ECO's new cells, as dots over the density
+marked = []
+if os.environ.get("IMAGE_MARKED"):
+    for line in open(os.environ["IMAGE_MARKED"]):
+        if line.split():
+            inst = block.findInst(line.split()[0])
+            if inst is None:
+                sys.exit("layout_image: no cell " + line.split()[0])
+            marked.append(inst)
+painter.setPen(pya.Qt.NoPen)
+painter.setBrush(pya.QBrush(pya.QColor("#e8590c")))
+for inst in marked:
+    centre = frame(inst.getBBox()).center()
+    painter.drawEllipse(centre, 1.3, 1.3)
+
 # pins and side labels
 for side, pins in sides.items():
     for position, name in pins:
@@ -341,6 +357,15 @@ painter.setPen(pen("#909090", 1.0, pya.Qt.DashLine))
 painter.drawRect(pya.QRectF(x, y + 2, 16, 11))
 painter.setPen(pen("#000000"))
 painter.drawText(pya.QPointF(x + 21, y + 11), "core")
+x += 21 + text_width("core", 10) + 20
+
+if marked:
+    label = os.environ.get("IMAGE_MARKED_LABEL", "marked cells")
+    painter.setPen(pya.Qt.NoPen)
+    painter.setBrush(pya.QBrush(pya.QColor("#e8590c")))
+    painter.drawEllipse(pya.QPointF(x + 8, y + 7.5), 2.5, 2.5)
+    painter.setPen(pen("#000000"))
+    painter.drawText(pya.QPointF(x + 21, y + 11), "%s (%s)" % (label, format(len(marked), ",")))
 painter.end()
 
 if not image.save(image_file, "PNG"):
