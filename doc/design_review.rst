@@ -477,10 +477,11 @@ results of those tests are reported in the README.
    * - ER-20
      - No timing or antenna repair after the incremental routing.
      - medium
-     - The ECO's own sign-off checks timing, antennas and routing on the
-       extracted result. A post-route repair round is to be added if a miss
-       remains.
-     - sign-off of the ECO
+     - The ECO extracts the routed result, repairs setup and hold on the
+       extracted wires, routes the changed nets again and extracts once
+       more. Its sign-off checks timing, antennas and routing.
+     - ECO stages 8_6 to 8_9 (not run to the end in r30), sign-off of the
+       ECO
    * - ER-21
      - The gated clocks of the timers gain sinks, and insertion, skew and
        slew were not rechecked.

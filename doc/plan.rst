@@ -1295,12 +1295,19 @@ Each step is a script of its own that saves its database (stage 8).
    * - repair
      - slew, capacitance, setup and hold of the new nets, with placement
        estimates for them and 1.1's extracted parasitics for every other
-       net. Every other net is held, and a start cell may only change its
-       threshold-voltage flavour, which keeps its outline.
+       net. Every other net is held for slew and setup, and a start cell may
+       only change its threshold-voltage flavour, which keeps its outline.
    * - routing
      - the touched nets, and those of every cell within 0.5 um of a new
        one, lose their wires and are routed again by incremental global and
-       detailed routing.
+       detailed routing. A net without a global route is made again inside
+       the routing session, since the incremental router takes only nets
+       that change there.
+   * - extraction
+     - filler cells and extraction of the routed result
+   * - repair round
+     - the repair step again, on the extracted wires, then the routing step
+       for the nets that it changes
    * - finish
      - filler cells, extraction, reports and the GDS
 

@@ -112,7 +112,7 @@ $(ECO_OUT)/8_4_repair.odb: $(ECO_OUT)/repair.sha
 # incremental routing of the changed nets
 ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	eco/scripts/route.tcl
-ECO_ROUTE_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/route.tcl
+ECO_ROUTE_INPUTS = $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/route.tcl
 
 $(ECO_OUT)/route.sha: $(ECO_OUT)/8_4_repair.odb flow-force
 	$(call flow_hash,$< $(ECO_ROUTE_INPUTS))

@@ -100,9 +100,17 @@ session. Detaching and attaching a pin, moving a cell in place and
 grt::add_net_to_route each left ``GRT-0009 rerouting 0 nets``. A net made
 again inside the session (a fresh net takes the pins, type and rule, then
 the name) was taken: 301 of 301 in a trial, in 9 seconds. A full global
-route instead took 958 s and ended with congestion (GRT-0115). The routing
-step now makes each net again, and its run had not ended at this record's
-commit.
+route instead took 958 s and ended with congestion (GRT-0115).
+
+Made again for every dirty net (7,682 with the neighbours' nets), the step
+had not reached the router after 16 minutes with the libraries loaded, nor
+after 5 minutes without them, and was stopped. The step now loads no timing
+and makes again only the nets without a global route, since the nets of
+1.1 keep the routes that the detailed router followed in the first runs.
+That run reached the incremental global route, and a stack trace taken
+after some minutes showed it in the maze router
+(FastRouteCore::mazeRouteMSMD under GlobalRouter::updateDirtyRoutes). It
+had not ended at this record's commit.
 
 Not run
 -------

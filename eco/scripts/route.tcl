@@ -3,10 +3,8 @@ source $flow_dir/settings/common.tcl
 source $flow_dir/settings/route.tcl
 source [file dirname [file normalize [info script]]]/../settings.tcl
 
-set input_db $output_dir/$::env(ECO_ROUTE_INPUT).odb
-set sdc_file $::env(FLOW_SDC)
-source $flow_dir/scripts/timing.tcl
-source $flow_dir/scripts/backend.tcl
+# routing needs no timing
+read_db $output_dir/$::env(ECO_ROUTE_INPUT).odb
 set block [ord::get_db_block]
 set stage $::env(ECO_ROUTE_OUTPUT)
 
@@ -84,17 +82,24 @@ if {![dict size $dirty]} {
   exit
 }
 
-# The incremental router takes only nets that change in its own session, so
-# each such net is made again there: a fresh net takes its pins, type and
-# rule, and then its name. Detaching and attaching pins, or moving cells in
-# place, left every net out (GRT-0009: rerouting 0 nets).
+# The incremental router takes only nets that change in its own session. A
+# net that an earlier step made has no global route, so it is made again
+# here: a fresh net takes its pins, type and rule, and then its name.
+# Detaching and attaching pins, or moving cells in place, left every net out
+# (GRT-0009: rerouting 0 nets). Nets of 1.1 keep their global routes, which
+# the detailed router follows.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 global_route -start_incremental
+set made 0
 dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[llength [$net getGuides]]} {
+    continue
+  }
+  incr made
   set fresh [odb::dbNet_create $block ${name}_eco12_new]
   $fresh setSigType [$net getSigType]
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -112,7 +117,7 @@ dict for {name net} $dirty {
   $fresh rename $name
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/reports/${stage}_congestion.rpt
-puts "nets routed again: [dict size $dirty]"
+puts "nets routed again: [dict size $dirty], of them made again: $made"
 
 file delete {*}[glob -nocomplain $output_dir/reports/${stage}_drc.rpt*]
 detailed_route -output_drc $output_dir/reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration \

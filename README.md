@@ -74,9 +74,11 @@ writes from the ECO run and which the ECO stage compares with its run.
 Open in 1.2, with their causes:
 - The ECO's first routing attempts left 3,413 new nets unrouted: OpenROAD's
   incremental global router took none of the nets that earlier stages had
-  made (GRT-0009: rerouting 0 nets). The routing step now makes each such
-  net again inside its own session, which the router takes (301 of 301 in
-  a trial); the run with that change had not ended at this commit.
+  made (GRT-0009: rerouting 0 nets). The routing step now makes each net
+  without a global route again inside its own session, which the router
+  takes (301 of 301 in a trial). In r30 the router was still in its maze
+  routing of those nets at this commit, so the ECO database has no routed
+  result yet.
 - The pre-route hold repair saw 2 misses, while the repaired database reads
   26 endpoints under 0 (new scan links at up to -8.3 ps). The post-route
   round (8_7_timing) repairs hold on the extracted wires.
