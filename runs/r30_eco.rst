@@ -60,8 +60,8 @@ Stages
      - 62 buffers, 2 hold delay cells, 7 start cells swapped in flavour, 2
        start-cell resizes taken back
    * - routing
-     - not ended
-     - see below
+     - stopped
+     - global route of 7,682 nets in about 13 minutes, then STA-0562 (below)
 
 The repair step's own timing, with placement estimates for the 4,872 new
 and touched nets and 1.1's extraction for every other net::
@@ -107,10 +107,18 @@ had not reached the router after 16 minutes with the libraries loaded, nor
 after 5 minutes without them, and was stopped. The step now loads no timing
 and makes again only the nets without a global route, since the nets of
 1.1 keep the routes that the detailed router followed in the first runs.
-That run reached the incremental global route, and a stack trace taken
-after some minutes showed it in the maze router
-(FastRouteCore::mazeRouteMSMD under GlobalRouter::updateDirtyRoutes). It
-had not ended at this record's commit.
+That run made 3,413 nets again and routed all 7,682 dirty nets globally in
+about 13 minutes (a stack trace in that time showed the maze router,
+FastRouteCore::mazeRouteMSMD under GlobalRouter::updateDirtyRoutes). The
+session then stopped before the detailed router::
+
+    nets routed again: 7682, of them made again: 3413
+    [ERROR STA-0562] detailed_route -output_drcfile is not a known keyword or flag.
+
+The script holds no such word, and the same detailed_route line parsed and
+started in a separate session on another database. The cause was not found,
+and the global routes were lost with the session, since the step saves its
+database only at its end.
 
 Not run
 -------

@@ -213,7 +213,7 @@ Runs
      - 11,072 without macros (signoff figure cell_area_um2)
    * - r30 release 1.2 ECO
      - this record's commit, on r29's 7_eco
-     - ECO repair (8_4); routing not ended
+     - ECO repair (8_4); routing stopped before the detailed router
      - +4.4 (high, SS, estimates for new nets)
      - 0
      - -8.3 (SS), -7.9 (FF), new scan links

@@ -64,6 +64,7 @@ writes from the ECO run and which the ECO stage compares with its run.
 | target | limit | state in r30 |
 |---|---|---|
 | function of the patched copy: bench, coverage, mutants | 1.1's bars | pass: 12 runs, the timeout cases inside the holes run; 98.6% / 97.7%; 29 of 30 and 17 of 20 caught, the same four survivors as 1.1; throughput 997.6 (signoff --only, and CI) |
+| rate switches (RTL) and four-state reset simulation on the patched copy | >= 555 ps, no X | pass: 555 ps, no X (`make eco-check-switching`, `make eco-check-xcheck`) |
 | sign-off of the ECO configuration in modes high, low and shift at SS, TT and FF | SIGNOFF PASS | **not run**: the ECO database is not finished |
 | ports, pins, pin order, outline; start cells moved; clock tree cells and places | unchanged, 0 | not judged yet ([frozen] is written) |
 | start cells removed | only in the changed cones, each listed | 2,590, each listed with its cone |
@@ -76,9 +77,13 @@ Open in 1.2, with their causes:
   incremental global router took none of the nets that earlier stages had
   made (GRT-0009: rerouting 0 nets). The routing step now makes each net
   without a global route again inside its own session, which the router
-  takes (301 of 301 in a trial). In r30 the router was still in its maze
-  routing of those nets at this commit, so the ECO database has no routed
-  result yet.
+  takes (301 of 301 in a trial). In r30 that step made 3,413 nets again,
+  and the incremental global route of all 7,682 dirty nets took about 13
+  minutes, but the session then stopped before the detailed router on
+  `STA-0562 detailed_route -output_drcfile is not a known keyword`, a word
+  that the script does not contain; the same command line parsed in a
+  separate session. The cause was not found, so the ECO database has no
+  routed result yet.
 - The pre-route hold repair saw 2 misses, while the repaired database reads
   26 endpoints under 0 (new scan links at up to -8.3 ps). The post-route
   round (8_7_timing) repairs hold on the extracted wires.
