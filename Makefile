@@ -25,7 +25,7 @@ bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 eco-bench-signoff: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,mutants,coverage --out build/signoff/eco_ci
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_OUT) --only design,bench,mutants,coverage --out build/signoff/eco_ci
 
 sessions:
 	tb/sessions.sh 24

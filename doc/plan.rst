@@ -1286,23 +1286,30 @@ Each step is a script of its own that saves its database (stage 8).
        added.
    * - placement
      - filler cells are removed and every start cell is locked. New cells
-       go to the mean place of the pins that they connect to and are
-       legalized into free sites there.
+       start at the mean place of the pins that they connect to; the global
+       placer then spreads them, with the start cells fixed, to 1.1's
+       placement density, and the legalizer puts them into free sites.
+       Legalized straight from the mean places, the new cone packed into
+       bins of up to 94% cell area and its global routing did not converge.
    * - scan
      - each new flop goes into the core chain with fewer than 300 flops
        that passes nearest to it, just ahead of that chain's nearest flop,
        and the chain table is written again. No scan port is added.
    * - repair
-     - slew, capacitance, setup and hold of the new nets, with placement
-       estimates for them and 1.1's extracted parasitics for every other
-       net. Every other net is held for slew and setup, and a start cell may
-       only change its threshold-voltage flavour, which keeps its outline.
+     - slew and capacitance on every net; setup on the nets that the ECO
+       touched, every other net held; hold wherever it misses. All on
+       placement estimates, which the resizer uses for every net that it
+       judges. A start cell may only change its threshold-voltage flavour,
+       which keeps its outline; any other resize is taken back.
    * - routing
      - the touched nets, and those of every cell within 0.5 um of a new
        one, lose their wires and are routed again by incremental global and
-       detailed routing. A net without a global route is made again inside
-       the routing session, since the incremental router takes only nets
-       that change there.
+       detailed routing. A net that an earlier step made or whose pins it
+       changed is made again inside the routing session, since the
+       incremental router takes only nets that change there; the others keep
+       1.1's global routes. The global result is saved, and the detailed
+       router gets up to three attempts, each clearing the wires of the
+       cells whose pins the one before could not reach (DRT-1231).
    * - extraction
      - filler cells and extraction of the routed result
    * - repair round

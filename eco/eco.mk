@@ -95,31 +95,52 @@ $(ECO_OUT)/8_3_scan.odb $(ECO_OUT)/scan_chains.list &: $(ECO_OUT)/scan.sha
 	$(call eco_run,8_3_scan,$(ECO_OPENROAD) eco/scripts/scan.tcl)
 
 # slew, setup and hold repair of the changed nets
-ECO_REPAIR_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/cts.tcl flow/scripts/hold_fix.tcl eco/scripts/repair.tcl
+ECO_REPAIR_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/cts.tcl flow/scripts/hold_fix.tcl eco/scripts/cell_bins.tcl eco/scripts/repair.tcl
 ECO_TOUCHED = touched_patch.txt touched_scan.txt touched_8_4_repair.txt
 ECO_CELLS = added_cells.txt cells_8_4_repair.txt
 
 $(ECO_OUT)/repair.sha: $(ECO_OUT)/8_3_scan.odb flow-force
-	$(call flow_hash,$< $(ECO_START).spef $(ECO_REPAIR_INPUTS) eco/scripts/spef_filter.py)
+	$(call flow_hash,$< $(ECO_REPAIR_INPUTS))
 
 $(ECO_OUT)/8_4_repair.odb: $(ECO_OUT)/repair.sha
-	$(PYTHON_EXE) eco/scripts/spef_filter.py $(ECO_START).spef $(ECO_OUT)/start_untouched.spef \
-		$(ECO_OUT)/reports/touched_patch.txt $(ECO_OUT)/reports/touched_scan.txt
-	$(call eco_run,8_4_repair,env ECO_REPAIR_INPUT=8_3_scan ECO_REPAIR_OUTPUT=8_4_repair \
-		ECO_REPAIR_SPEF=$(ECO_OUT)/start_untouched.spef ECO_REPAIR_TOUCHED="touched_patch.txt touched_scan.txt" \
+	$(call eco_run,8_4_repair,env ECO_REPAIR_INPUT=8_3_scan ECO_REPAIR_OUTPUT=8_4_repair ECO_REPAIR_ROUTED=0 \
+		ECO_REPAIR_TOUCHED="touched_patch.txt touched_scan.txt" \
 		ECO_REPAIR_CELLS=added_cells.txt $(ECO_OPENROAD) eco/scripts/repair.tcl)
 
-# incremental routing of the changed nets
-ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	eco/scripts/route.tcl
-ECO_ROUTE_INPUTS = $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/route.tcl
+# incremental routing of the changed nets: global routing, then the
+# detailed router, which is given up to three attempts, each taking the cells
+# whose pins it could not reach in the one before (exit status 2)
+ECO_ROUTE_ENV = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS)
+ECO_ROUTE = $(ECO_ROUTE_ENV) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) eco/scripts/route.tcl
+ECO_ROUTE_INPUTS = $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/cell_bins.tcl eco/scripts/route.tcl
+ECO_DROUTE_INPUTS = $(ECO_SETTINGS) flow/settings/route.tcl eco/scripts/droute.tcl
+
+define eco_droute
+	@rm -f $(ECO_OUT)/reports/$(1)_stuck.txt
+	@for attempt in 1 2 3; do \
+	  echo "eco: $(1), detailed routing attempt $$attempt"; \
+	  /usr/bin/time -f "$(1)_detailed$$attempt %e s %M kB" -o $(ECO_OUT)/logs/$(1)_detailed$$attempt.time \
+	    env $(ECO_ROUTE_ENV) ECO_ROUTE_OUTPUT=$(1) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    eco/scripts/droute.tcl > $(ECO_OUT)/logs/$(1)_detailed$$attempt.log 2>&1; \
+	  status=$$?; cat $(ECO_OUT)/logs/$(1)_detailed$$attempt.time; \
+	  if [ $$status = 0 ]; then exit 0; fi; \
+	  tail -n 5 $(ECO_OUT)/logs/$(1)_detailed$$attempt.log; \
+	  if [ $$status != 2 ]; then rm -f $@; exit 1; fi; \
+	done; echo "eco: $(1): pins without access after three attempts"; rm -f $@; exit 1
+endef
 
 $(ECO_OUT)/route.sha: $(ECO_OUT)/8_4_repair.odb flow-force
 	$(call flow_hash,$< $(ECO_ROUTE_INPUTS))
 
-$(ECO_OUT)/8_5_route.odb: $(ECO_OUT)/route.sha
+$(ECO_OUT)/8_5_route_global.odb: $(ECO_OUT)/route.sha
 	$(call eco_run,8_5_route,env ECO_ROUTE_INPUT=8_4_repair ECO_ROUTE_OUTPUT=8_5_route \
-		ECO_ROUTE_TOUCHED="$(ECO_TOUCHED)" ECO_ROUTE_CELLS="$(ECO_CELLS)" $(ECO_ROUTE))
+		ECO_ROUTE_TOUCHED="$(ECO_TOUCHED)" ECO_ROUTE_CELLS="$(ECO_CELLS) resized_8_4_repair.txt" $(ECO_ROUTE))
+
+$(ECO_OUT)/droute.sha: $(ECO_OUT)/8_5_route_global.odb flow-force
+	$(call flow_hash,$< $(ECO_DROUTE_INPUTS))
+
+$(ECO_OUT)/8_5_route.odb: $(ECO_OUT)/droute.sha
+	$(call eco_droute,8_5_route)
 
 # fill and extraction, for the repair round on the routed wires
 ECO_FINISH_INPUTS = $(BACKEND_TIMING) $(ECO_SETTINGS) flow/settings/finish.tcl flow/scripts/net_names.tcl \
@@ -139,15 +160,21 @@ $(ECO_OUT)/timing.sha: $(ECO_OUT)/8_6_extract.odb $(ECO_OUT)/8_6_extract.spef fl
 
 $(ECO_OUT)/8_7_timing.odb: $(ECO_OUT)/timing.sha
 	$(call eco_run,8_7_timing,env ECO_REPAIR_INPUT=8_6_extract ECO_REPAIR_OUTPUT=8_7_timing \
-		ECO_REPAIR_SPEF=$(ECO_OUT)/8_6_extract.spef ECO_REPAIR_TOUCHED="$(ECO_TOUCHED)" \
+		ECO_REPAIR_ROUTED=1 ECO_REPAIR_SPEF=$(ECO_OUT)/8_6_extract.spef ECO_REPAIR_TOUCHED="$(ECO_TOUCHED)" \
 		ECO_REPAIR_CELLS="$(ECO_CELLS)" $(ECO_OPENROAD) eco/scripts/repair.tcl)
 
 $(ECO_OUT)/reroute.sha: $(ECO_OUT)/8_7_timing.odb flow-force
 	$(call flow_hash,$< $(ECO_ROUTE_INPUTS))
 
-$(ECO_OUT)/8_8_route.odb: $(ECO_OUT)/reroute.sha
+$(ECO_OUT)/8_8_route_global.odb: $(ECO_OUT)/reroute.sha
 	$(call eco_run,8_8_route,env ECO_ROUTE_INPUT=8_7_timing ECO_ROUTE_OUTPUT=8_8_route \
-		ECO_ROUTE_TOUCHED=touched_8_7_timing.txt ECO_ROUTE_CELLS=cells_8_7_timing.txt $(ECO_ROUTE))
+		ECO_ROUTE_TOUCHED=touched_8_7_timing.txt ECO_ROUTE_CELLS="cells_8_7_timing.txt resized_8_7_timing.txt" $(ECO_ROUTE))
+
+$(ECO_OUT)/redroute.sha: $(ECO_OUT)/8_8_route_global.odb flow-force
+	$(call flow_hash,$< $(ECO_DROUTE_INPUTS))
+
+$(ECO_OUT)/8_8_route.odb: $(ECO_OUT)/redroute.sha
+	$(call eco_droute,8_8_route)
 
 # fill, extraction and reports of the ECO database
 $(ECO_OUT)/finish.sha: $(ECO_OUT)/8_8_route.odb flow-force
@@ -229,7 +256,7 @@ eco-check-switching-netlist: eco-views
 		VIEWS_DIR=$(ECO_OUT)/views ECO_START_DIR=$(ECO_START_DIR)
 
 eco-signoff-run: eco-flow
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_OUT) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco
 
 eco-signoff-checks: eco-flow
 	@failed=; for check in $(ECO_SIGNOFF_CHECKS); do \

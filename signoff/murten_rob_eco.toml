@@ -1,6 +1,6 @@
 include = ["signoff/murten_rob.limits.toml", "signoff/murten_rob.timing.toml", "signoff/murten_rob_eco.frozen.toml"]
 name = "murten_rob_eco"
-design = "build/eco/design.json"
+design = "$eco/design.json"
 patience = 4
 
 # release 1.2: the hole timeout ECO on 1.1's routed database; eco names the
@@ -15,11 +15,11 @@ gds = "$eco/8_eco.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/src/rtl/macros/fakeregfile_128x64.sv"]
+model = ["$eco/src/rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/src/rtl/macros/fakeram_256x64.sv"]
+model = ["$eco/src/rtl/macros/fakeram_256x64.sv"]
 
 [power]
 workload = "test=workload"

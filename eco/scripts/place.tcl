@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]/../flow
 source $flow_dir/settings/common.tcl
+source $flow_dir/settings/place.tcl
 source [file dirname [file normalize [info script]]]/../settings.tcl
 
 read_db $output_dir/8_1_patch.odb
@@ -70,8 +71,13 @@ if {$unplaced} {
   error "$unplaced new cells connect to nothing placed"
 }
 
-# Fillers give way, and every start cell is locked while the new ones are
-# legalized into the free sites near their estimates.
+# Fillers give way, and every start cell is locked while the global placer
+# spreads the new ones from their estimates to 1.1's placement density, and
+# the legalizer puts them into free sites. Legalized straight from the
+# estimates, the new cone packed into a blob: its densest 5 um bins held 94%
+# cell area (1.1's densest hold 85%), and global routing of its nets was
+# still in rip-up and reroute after 55 minutes. Spread first, its densest bins
+# held 77%, and the design's wire length fell from 451,754 to 413,618 um.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -84,6 +90,7 @@ set before {}
 foreach inst $new_cells {
   lappend before [$inst getLocation]
 }
+global_placement -skip_initial_place -density $place_density
 detailed_placement -max_displacement $eco_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
