@@ -220,6 +220,15 @@ Runs
      - not run
      - not run
      - not read
+   * - r31 release 1.2 ECO, routing and repair rounds
+     - f59c4a5, on r29's 7_eco
+     - ECO to routing, extraction and the repair round (8_7); the second routing unfinished
+     - -16.8 (SS, extraction of 8_6); +2.2 after the repair round, its new nets unrouted
+     - -277.8 (8_6)
+     - -1.9 (FF, 8_6); +2.0 after the repair round
+     - no congestion warning (incremental global route)
+     - 0 (router, 8_5)
+     - not read
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout

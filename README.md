@@ -16,7 +16,7 @@ doc/design_review.rst, the protocol models are described in doc/models.rst,
 and the integration notes are in doc/integration.rst. Earlier releases are
 described in runs/releases.rst, and each run in its record under runs/.
 
-![the routed block of release 1.1 (run r28) with the cells that the 1.2 ECO adds marked, from its placement step in run r30](runs/r30_eco_placed.png)
+![the routed block of release 1.1 (run r28) with the 3,445 cells that the 1.2 ECO adds marked, spread by the global placer, after the repair step of run r31](runs/r31_eco_placed.png)
 
 ## Releases
 
@@ -24,11 +24,11 @@ described in runs/releases.rst, and each run in its record under runs/.
 |---|---|---|---|---|
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps, skew 66.6 ps; idle ratio 19.21% at SS on the netlist's own activity, **over the limit** (r25) |
 | 1.1 | 9316c50 (design and flow of 8ba88be) | r28, repeated as r29 at ecd81ad | SIGNOFF PASS: `make signoff` in a fresh clone, then `signoff run --release` (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT |
-| 1.2 | not released | r30 (ECO development, this README's commit) | **open**: the ECO's function checks pass; its layout is not yet signed off | HOLE_TIMEOUT 12 bits; 100 new flops, 3,249 copied cells and 64 repair cells in, 2,590 cells of the old cones out; chains at most 300 flops |
+| 1.2 | not released | r30 and r31 (ECO development, this README's commit) | **open**: the ECO's function checks pass; its layout is routed but not yet signed off | HOLE_TIMEOUT 12 bits; 100 new flops and 3,249 copied cells in, 2,590 cells of the old cones out; chains at most 300 flops; 0 router violations |
 
 Release 1.1 is the current release. Its figures come from runs r28 (commit
-9316c50) and r29 (commit ecd81ad). Release 1.2's figures come from run r30
-at this README's commit, on r29's database of 1.1.
+9316c50) and r29 (commit ecd81ad). Release 1.2's figures come from runs r30
+(commit fbcbab5) and r31 (commit f59c4a5), on r29's database of 1.1.
 
 ## Release 1.1 against its targets
 
@@ -61,35 +61,38 @@ sign-off configuration is signoff/murten_rob_eco.toml with the [frozen]
 table in signoff/murten_rob_eco.frozen.toml, which eco/scripts/frozen.py
 writes from the ECO run and which the ECO stage compares with its run.
 
-| target | limit | state in r30 |
+| target | limit | state in r30 and r31 |
 |---|---|---|
-| function of the patched copy: bench, coverage, mutants | 1.1's bars | pass: 12 runs, the timeout cases inside the holes run; 98.6% / 97.7%; 29 of 30 and 17 of 20 caught, the same four survivors as 1.1; throughput 997.6 (signoff --only, and CI) |
-| rate switches (RTL) and four-state reset simulation on the patched copy | >= 555 ps, no X | pass: 555 ps, no X (`make eco-check-switching`, `make eco-check-xcheck`) |
+| function of the patched copy: bench, coverage, mutants | 1.1's bars | pass: 12 runs, the timeout cases inside the holes run; 98.6% / 97.7%; 29 of 30 and 17 of 20 caught, the same four survivors as 1.1; throughput 997.6 (signoff --only, r30, and CI) |
+| rate switches (RTL) and four-state reset simulation on the patched copy | >= 555 ps, no X | pass: 555 ps, no X (`make eco-check-switching`, `make eco-check-xcheck`, r30) |
 | sign-off of the ECO configuration in modes high, low and shift at SS, TT and FF | SIGNOFF PASS | **not run**: the ECO database is not finished |
-| ports, pins, pin order, outline; start cells moved; clock tree cells and places | unchanged, 0 | not judged yet ([frozen] is written) |
-| start cells removed | only in the changed cones, each listed | 2,590, each listed with its cone |
+| ports, pins, pin order, outline; start cells moved; clock tree cells and places | unchanged, 0 | not judged yet ([frozen] is written; every placement and repair step locks the start cells) |
+| start cells removed | only in the changed cones, each listed | 2,590, each listed with its cone (r30) |
 | scan | 56 chains, at most 300 flops | 300 at most (nine chains took the 100 new flops); the shift simulation not run yet |
-| timing before routing (placement estimates for new nets, 1.1's extraction for the rest) | >= 0 | setup +4.4 ps; hold -8.3 ps at SS and -7.9 ps at FF on new scan links, left for the repair round on the routed wires |
+| routing of the ECO | 0 violations, no open net | r31: 0 router violations in one attempt (990 s detailed), 0 antenna violations; the repair round's nets not yet routed |
 | equivalence, clocks, power, idle ratio, views, release run | as the issue states | not run |
 
-Open in 1.2, with their causes:
-- The ECO's first routing attempts left 3,413 new nets unrouted: OpenROAD's
-  incremental global router took none of the nets that earlier stages had
-  made (GRT-0009: rerouting 0 nets). The routing step now makes each net
-  without a global route again inside its own session, which the router
-  takes (301 of 301 in a trial). In r30 that step made 3,413 nets again,
-  and the incremental global route of all 7,682 dirty nets took about 13
-  minutes, but the session then stopped before the detailed router on
-  `STA-0562 detailed_route -output_drcfile is not a known keyword`, a word
-  that the script does not contain; the same command line parsed in a
-  separate session. The cause was not found, so the ECO database has no
-  routed result yet.
-- The pre-route hold repair saw 2 misses, while the repaired database reads
-  26 endpoints under 0 (new scan links at up to -8.3 ps). The post-route
-  round (8_7_timing) repairs hold on the extracted wires.
-- `make signoff` now builds 1.1, signs it off, applies the ECO and signs
-  that off, and runs the project's checks on both; it has not been run in
-  full, so no 1.2 figure comes from it.
+Open in 1.2, with their causes (runs/r31_eco.rst):
+- Setup on the first routed ECO database (r31, before its repair round)
+  read -50.5 ps at SS on 78 endpoints, with 127 pins over the slew limit:
+  copied cones take no buffers, so new loads joined their drivers' nets
+  (event_head[4]: 33 loads, 401 ps of slew), and the repair before routing
+  did not see them, since 1.1's SPEF read over the placement estimates had
+  left those nets without wire. The repair now works on estimates alone
+  before routing (33 nets buffered for slew) and on the ECO's own
+  extraction after it. On r31's second routed database the extraction
+  read setup -16.8 ps at SS (30 endpoints), hold -1.9 ps at FF and 13 pins
+  over the slew limit; the repair round on it reports +2.2 ps and +2.0 ps
+  with its ten new cells' nets unrouted, and 5 pins still over the limit.
+  Its routing, the finish stage and the GDS did not finish in r31.
+- The placement estimates read 1.1's own timer paths up to -22.5 ps at SS
+  and hold misses down to -26.2 ps at FF after the pre-route repair, on
+  paths whose nets the repair may not change; their launch clocks read
+  about 40 ps later than in the extraction. Hold is repaired only after
+  routing, on the extraction.
+- `make signoff` builds 1.1, signs it off, applies the ECO and signs that
+  off, and runs the project's checks on both; it has not been run in full.
+  A fresh clone of fbcbab5 rebuilt 1.1's database bit for bit (r31).
 - Review rows ER-6 (a TICK_RELOAD of 0), ER-9 (a skip against a reopened
   session) and ER-13 (an access while core_clk is stopped) have no
   covering run.
