@@ -215,7 +215,7 @@ ECO_SIGNOFF_CHECKS = eco-check-clock eco-check-slvt eco-check-utilization eco-ch
 
 ECO_IMAGE ?= runs/r30_routed.png
 
-.PHONY: eco-image eco-views eco-signoff-run eco-signoff-checks $(ECO_SIGNOFF_CHECKS)
+.PHONY: eco-image eco-views eco-report-views eco-signoff-run eco-signoff-checks $(ECO_SIGNOFF_CHECKS)
 
 eco-check-clock: $(ECO_DB)
 	$(ECO_CHECK_ENV) openroad -no_init -no_splash -exit scripts/clock_report.tcl
@@ -244,16 +244,27 @@ eco-check-switching: eco-sources
 eco-check-xcheck: eco-sources
 	$(ECO_SRC)/tb/xcheck.sh
 
-# hand-off views of the ECO database, by the flow's own rules
-eco-views: $(ECO_DB) $(ECO_OUT)/8_eco.gds
-	$(MAKE) --no-print-directory views FLOW_OUT=$(ECO_OUT) VIEW_STAGE=8_eco VIEWS_DIR=$(ECO_OUT)/views \
-		ECO_START_DIR=$(ECO_START_DIR)
+# hand-off views of the ECO database, by the flow's own rules. The views'
+# make reads the database through links in a folder of its own: with
+# FLOW_OUT set to the ECO's folder, the flow's rules for its stage hashes
+# would join the ECO's rules for the same files, and the views would ask
+# for the flow from synthesis on.
+ECO_VIEW_SRC = $(ECO_OUT)/view_source
+
+$(ECO_VIEW_SRC)/8_eco.odb $(ECO_VIEW_SRC)/8_eco.gds: $(ECO_VIEW_SRC)/%: $(ECO_OUT)/%
+	@mkdir -p $(@D)
+	ln -sfn ../$* $@
+
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_VIEW_SRC) VIEW_STAGE=8_eco VIEWS_DIR=$(ECO_OUT)/views \
+	ECO_START_DIR=$(ECO_START_DIR)
+
+eco-views: $(ECO_VIEW_SRC)/8_eco.odb $(ECO_VIEW_SRC)/8_eco.gds
+	$(ECO_VIEWS_MAKE) views
 
 # The rate-switching simulation of 1.1 runs on the ECO netlist unchanged,
 # since it writes no timeout register.
 eco-check-switching-netlist: eco-views
-	$(MAKE) --no-print-directory check-switching-netlist FLOW_OUT=$(ECO_OUT) VIEW_STAGE=8_eco \
-		VIEWS_DIR=$(ECO_OUT)/views ECO_START_DIR=$(ECO_START_DIR)
+	$(ECO_VIEWS_MAKE) check-switching-netlist
 
 eco-signoff-run: eco-flow
 	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_OUT) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco
@@ -271,3 +282,17 @@ eco-image: $(ECO_DB)
 		$(ECO_OUT)/reports/cells_8_7_timing.txt > $(ECO_OUT)/reports/new_cells.txt
 	$(MAKE) --no-print-directory floorplan-image FLOORPLAN_IMAGE_DB=$(ECO_DB) FLOORPLAN_IMAGE=$(ECO_IMAGE) \
 		IMAGE_MARKED=$(ECO_OUT)/reports/new_cells.txt IMAGE_MARKED_LABEL="cells added by the 1.2 ECO"
+
+# The ECO's hand-off views against 1.1's: the LEF must be the same file, and
+# each Liberty view the same pins and arcs; the script prints the largest
+# changes of arc value and pin capacitance (doc/integration.rst, Release 1.2).
+eco-report-views: eco-views views
+	cmp $(VIEWS_DIR)/$(DESIGN_NAME).lef $(ECO_OUT)/views/$(DESIGN_NAME).lef
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "== $$corner"; \
+	  $(PYTHON_EXE) eco/scripts/lib_diff.py $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	    $(ECO_OUT)/views/$(DESIGN_NAME)_$$corner.lib > $(ECO_OUT)/reports/views_$$corner.txt || exit 1; \
+	  cat $(ECO_OUT)/reports/views_$$corner.txt; \
+	  grep -qx 'FIGURE arcs_in_one_view 0' $(ECO_OUT)/reports/views_$$corner.txt || exit 1; \
+	  grep -qx 'FIGURE pins_in_one_view 0' $(ECO_OUT)/reports/views_$$corner.txt || exit 1; \
+	done
