@@ -27,20 +27,45 @@ modes and the other registers are those of 1.1.
 The change is an ECO on 1.1's routed database. It adds 100 flops (bits
 [11:8] of HOLE_TIMEOUT and of each of the 24 timers), each on the clock net
 of the bit below it, so no clock gate or clock buffer is added. The flops
-join nine existing core chains, four of which then hold 300 flops, and the
-scan ports stay as they are. Release 1.1 holds no spare cells, so the ECO
+join 13 existing core chains, the longest of which then holds 298 flops
+(run r32), and the scan ports stay as they are. Release 1.1 holds no spare cells, so the ECO
 places new cells in the free sites and changes the base layers. A change
 made this way after masks would need every layer.
 
-Release 1.2 is not handed off yet. Its layout has not been signed off, and
-its views have not been built (run r30). Once they are, chip integration
-must rerun the following with the 1.2 views, since the netlist and the
-parasitics change while the LEF's pins do not: chip timing with the new
+Against 1.1's views (run r32, ``make eco-report-views`` on the ECO database
+that ``signoff`` passed in every check but its record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - change from 1.1
+   * - LEF
+     - none: the abstract is the same file (pins, layers, outline and
+       obstructions)
+   * - Liberty, SS and FF
+     - the same pins and the same 20 arcs (the reset inputs' setup against
+       each clock, and the clock inputs' tree paths); arc values at most
+       0.36 ps apart at SS and 0.15 ps at FF, all of them earlier in 1.2;
+       pin capacitance at most 0.30 fF apart (scan_out[28]), and at most
+       0.055 fF on a functional pin (ring_in_data[3])
+   * - netlist, SPEF, SDF
+     - new: 3,455 cells added, 2,590 removed and 19 resized, 9,619 nets
+       routed again
+   * - SDC of modes high, low and shift
+     - none
+
+Release 1.2 is not handed off yet: its ``make signoff`` in a fresh clone
+and its release run have not passed. Once they have, chip integration must
+rerun the following with the 1.2 views, since the netlist and the
+parasitics change while the LEF does not: chip timing with the new
 Liberty, SPEF and SDF views in every mode and corner, gate-level simulation
 with the new netlist, scan pattern generation and the chain table (lengths,
-order and inversion of the nine chains change), power with the new netlist,
-and chip DRC and LVS with the new GDS. Firmware that sets HOLE_TIMEOUT above
-255 needs 1.2.
+order and inversion of those 13 chains change), power with the new netlist,
+and chip DRC and LVS with the new GDS. Floorplan, pin assignment, port
+budgets and the block's power hookup need no change. Firmware that sets
+HOLE_TIMEOUT above 255 needs 1.2.
 
 Clocks
 ------

@@ -229,6 +229,15 @@ Runs
      - no congestion warning (incremental global route)
      - 0 (router, 8_5)
      - not read
+   * - r32 release 1.2 ECO to GDS, and its sign-off
+     - f59c4a5 (ECO scripts), 434ad8d (views), on r29's 7_eco
+     - ECO to GDS (8_eco); ``signoff run`` without ``--record``: 29 passed, record failed (no row yet)
+     - +2.3 (high, SS, signoff)
+     - 0
+     - +1.1 (FF, signoff)
+     - no congestion warning (incremental global route)
+     - 0 (signoff drc)
+     - 11,199 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout

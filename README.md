@@ -16,7 +16,7 @@ doc/design_review.rst, the protocol models are described in doc/models.rst,
 and the integration notes are in doc/integration.rst. Earlier releases are
 described in runs/releases.rst, and each run in its record under runs/.
 
-![the routed block of release 1.1 (run r28) with the 3,445 cells that the 1.2 ECO adds marked, spread by the global placer, after the repair step of run r31](runs/r31_eco_placed.png)
+![the routed block of release 1.2 (run r32): release 1.1's layout with the 3,455 cells that the ECO added marked](runs/r32_eco_routed.png)
 
 ## Releases
 
@@ -24,11 +24,12 @@ described in runs/releases.rst, and each run in its record under runs/.
 |---|---|---|---|---|
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps, skew 66.6 ps; idle ratio 19.21% at SS on the netlist's own activity, **over the limit** (r25) |
 | 1.1 | 9316c50 (design and flow of 8ba88be) | r28, repeated as r29 at ecd81ad | SIGNOFF PASS: `make signoff` in a fresh clone, then `signoff run --release` (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT |
-| 1.2 | not released | r30 and r31 (ECO development, this README's commit) | **open**: the ECO's function checks pass; its layout is routed but not yet signed off | HOLE_TIMEOUT 12 bits; 100 new flops and 3,249 copied cells in, 2,590 cells of the old cones out; chains at most 300 flops; 0 router violations |
+| 1.2 | not released | r32 (ECO scripts of f59c4a5, views of 434ad8d) | **open**: `signoff run` on the ECO database passed every check but its record (no `--record` in that run); `make signoff` in a fresh clone and the release run not done | HOLE_TIMEOUT 12 bits; 3,455 cells added, 2,590 removed, 19 resized, 0 moved; setup +2.3 ps (high, SS), hold +1.1 ps (FF); idle ratio 12.63% at SS; longest chain 298; ECO 74 minutes from 7_eco to GDS |
 
 Release 1.1 is the current release. Its figures come from runs r28 (commit
-9316c50) and r29 (commit ecd81ad). Release 1.2's figures come from runs r30
-(commit fbcbab5) and r31 (commit f59c4a5), on r29's database of 1.1.
+9316c50) and r29 (commit ecd81ad). Release 1.2's figures come from run r32
+(ECO scripts of commit f59c4a5, views and checks of 434ad8d) on r29's
+database of 1.1, with earlier steps in r30 and r31.
 
 ## Release 1.1 against its targets
 
@@ -61,41 +62,39 @@ sign-off configuration is signoff/murten_rob_eco.toml with the [frozen]
 table in signoff/murten_rob_eco.frozen.toml, which eco/scripts/frozen.py
 writes from the ECO run and which the ECO stage compares with its run.
 
-| target | limit | state in r30 and r31 |
-|---|---|---|
-| function of the patched copy: bench, coverage, mutants | 1.1's bars | pass: 12 runs, the timeout cases inside the holes run; 98.6% / 97.7%; 29 of 30 and 17 of 20 caught, the same four survivors as 1.1; throughput 997.6 (signoff --only, r30, and CI) |
-| rate switches (RTL) and four-state reset simulation on the patched copy | >= 555 ps, no X | pass: 555 ps, no X (`make eco-check-switching`, `make eco-check-xcheck`, r30) |
-| sign-off of the ECO configuration in modes high, low and shift at SS, TT and FF | SIGNOFF PASS | **not run**: the ECO database is not finished |
-| ports, pins, pin order, outline; start cells moved; clock tree cells and places | unchanged, 0 | not judged yet ([frozen] is written; every placement and repair step locks the start cells) |
-| start cells removed | only in the changed cones, each listed | 2,590, each listed with its cone (r30) |
-| scan | 56 chains, at most 300 flops | 300 at most (nine chains took the 100 new flops); the shift simulation not run yet |
-| routing of the ECO | 0 violations, no open net | r31: 0 router violations in one attempt (990 s detailed), 0 antenna violations; the repair round's nets not yet routed |
-| equivalence, clocks, power, idle ratio, views, release run | as the issue states | not run |
+| target | limit | measured on the ECO database of r32 | from |
+|---|---|---|---|
+| sign-off of the ECO configuration in modes high, low and shift at SS, TT and FF | SIGNOFF PASS | 29 checks passed; record failed, since that run had no `--record` (only `make signoff` writes the row); **not yet SIGNOFF PASS** | `signoff run`, r32 |
+| setup and hold slack, every mode and corner | >= 0 | setup +2.3 ps (high, SS), hold +1.1 ps (FF) | signoff slack, r32 |
+| ports, pins, pin order, outline; start cells moved; clock tree cells and places | unchanged, 0 | 0 changes beyond the listed ones; 0 start cells moved | signoff frozen, r32 |
+| start cells removed | only in the changed cones, each listed | 2,590, each listed with its cone | signoff frozen, r30, r32 |
+| function of the patched copy: bench, coverage, mutants | 1.1's bars | 12 runs pass; 98.6% / 97.7%; 29 of 30 and 17 of 20 caught, the same four survivors as 1.1; 997.6 MPDU per 1000 cycles | signoff bench, coverage, mutants, r32, and CI |
+| equivalence with the patched RTL and with the ECO's synthesis | pass | pass (scan_en and test_mode at 0; 25 of 49,108 points on random cycles) | signoff rtl, equiv, r32 |
+| insertion delay / skew | <= 420 ps / <= 80 ps | 377.2 / 379.5 ps (high / low), 67.5 ps | eco-check-clock, r32 |
+| clock slew at sinks | <= 60 ps at TT | 47.2 ps | signoff clocks, r32 |
+| idle / full-load standard-cell power, netlist activity | <= 15% | 12.63% at SS, 7.69% at TT | eco-check-power, r32 |
+| static IR drop | <= 2.5% | 1.74% | signoff ir, r32 |
+| SLVT share | <= 28% | 2.88% | eco-check-slvt, r32 |
+| scan | 56 chains, at most 300 flops, no new port | 56 chains shifted, the longest 298 (13 chains took the 100 new flops) | eco-check-scan, r32 |
+| DRC, router, antenna | 0 | 0 (signoff drc), 0 router and 0 antenna violations (ECO routing) | signoff drc, r32 |
+| rate switches, RTL and routed netlist; four-state reset | >= 555 ps at the RTL, no X | 555 ps; netlist 529 ps (SS) and 542 ps (FF) against the window's own phases, faults caught; no X | eco-check-switching, eco-check-switching-netlist, eco-check-xcheck, r32 |
+| hand-off views against 1.1 | LEF and pins unchanged | LEF the same file; Liberty the same pins and 20 arcs, at most 0.36 ps apart | eco-report-views, r32 |
+| ECO run time, 7_eco to GDS | recorded | 4,448 s of stage time, against 11,205 s for 1.1's flow (r29) | eco-flow, r32 |
+| `make signoff` in a fresh clone, then `signoff run --release` | SIGNOFF PASS for 1.1 and 1.2, every check passing | **not done** | |
 
-Open in 1.2, with their causes (runs/r31_eco.rst):
-- Setup on the first routed ECO database (r31, before its repair round)
-  read -50.5 ps at SS on 78 endpoints, with 127 pins over the slew limit:
-  copied cones take no buffers, so new loads joined their drivers' nets
-  (event_head[4]: 33 loads, 401 ps of slew), and the repair before routing
-  did not see them, since 1.1's SPEF read over the placement estimates had
-  left those nets without wire. The repair now works on estimates alone
-  before routing (33 nets buffered for slew) and on the ECO's own
-  extraction after it. On r31's second routed database the extraction
-  read setup -16.8 ps at SS (30 endpoints), hold -1.9 ps at FF and 13 pins
-  over the slew limit; the repair round on it reports +2.2 ps and +2.0 ps
-  with its ten new cells' nets unrouted, and 5 pins still over the limit.
-  Its routing, the finish stage and the GDS did not finish in r31.
-- The placement estimates read 1.1's own timer paths up to -22.5 ps at SS
-  and hold misses down to -26.2 ps at FF after the pre-route repair, on
-  paths whose nets the repair may not change; their launch clocks read
-  about 40 ps later than in the extraction. Hold is repaired only after
-  routing, on the extraction.
-- `make signoff` builds 1.1, signs it off, applies the ECO and signs that
-  off, and runs the project's checks on both; it has not been run in full.
-  A fresh clone of fbcbab5 rebuilt 1.1's database bit for bit (r31).
+Open in 1.2 (runs/r32_eco_signoff.rst):
+- The release itself: `make signoff` in a fresh clone with build/ empty
+  (1.1, its sign-off and checks, the ECO, its sign-off with `--record` and
+  its checks), then `signoff run --release` with the ECO's configuration.
+  The ECO database of r32 was built in steps across runs r30 to r32.
 - Review rows ER-6 (a TICK_RELOAD of 0), ER-9 (a skip against a reopened
   session) and ER-13 (an access while core_clk is stopped) have no
   covering run.
+- The placement estimates read 1.1's own timer paths up to -22.5 ps at SS
+  after the pre-route repair, with launch clocks about 40 ps later than in
+  the extraction (r31); the routed extraction and sign-off see no miss. Which
+  of the five pins that the repair round left over the slew limit before
+  its nets were routed was not read; none is over it at the end.
 
 Open since 1.1, noticed and left alone: the tree and global-route stages
 free the hold delay cells before their slew and setup repair; the ECO's
@@ -128,6 +127,7 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make eco-flow` | the 1.2 ECO on 1.1's 7_eco: synthesis of the patched RTL, cones, patch, placement, scan, repair, routing, extraction, the repair round on the routed wires, routing, fill and extraction (8_eco), GDS, and the [frozen] table compared with the run |
 | `make eco-bench`, `make eco-bench-signoff` | the patched testbench on the patched RTL, by its own script and by `signoff` |
 | `make eco-views`, `make eco-image` | the hand-off views of the ECO database in build/eco/views, and its picture with the new cells marked |
+| `make eco-report-views` | the ECO's LEF and Liberty views against 1.1's (the same LEF, the same pins and arcs, and the largest changes) |
 | `make views` | hand-off views of the routed block (GDS, LEF, Liberty, SPEF and SDF per corner, netlist, SDC per mode), outside CI |
 | `make check-switching-netlist` | the rate-switching simulation on the routed netlist with the SDF at SS and at FF, and its two faults, which must fail; builds the views it needs |
 | `make images` | the floorplan picture (runs/floorplan.png) and the clock-tree picture of the tree stage |
