@@ -382,7 +382,7 @@ results of those tests are reported in the README.
      - A TICK_RELOAD of 0 was undefined.
      - medium
      - A reload of 0 counts as 1, as built.
-     - none (not run; listed as a weakness in the README)
+     - test=timeouts (TICK_RELOAD_HIGH of 0)
    * - ER-7
      - What the tick counter does while HOLE_TIMEOUT is 0 was undefined, so a
        skip could differ by a tick.

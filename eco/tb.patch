@@ -267,7 +267,7 @@
      endfunction
  
      function void lose(string why);
-@@ -667,24 +791,145 @@
+@@ -667,24 +791,151 @@
              break;
            end
        if (hypotheses.size() > limit) lose($sformatf("%0d readings of the port history are open", hypotheses.size()));
@@ -341,21 +341,26 @@
 +      timing.writing = 0;
 +    endfunction
 +
++    // a reload of 0 counts as 1
++    function int tick_length(int reload);
++      return reload == 0 ? 1 : reload;
++    endfunction
++
 +    // a new reload applies to holes that appear after it; for a hole that
 +    // counts, the specification gives no outcome
 +    function void reload_changed(int reload);
-+      if (reload == timing.tick_reload) return;
++      if (tick_length(reload) == timing.tick_reload) return;
 +      foreach (hypotheses[h])
 +        for (int s = 0; s < SESSIONS; s++)
 +          if (hypotheses[h].hole_timed[s] && !timing.switching)
 +            lose($sformatf("the tick reload changed to %0d while a hole of session %0d counts", reload, s));
-+      timing.tick_reload = reload;
++      timing.tick_reload = tick_length(reload);
 +    endfunction
 +
 +    function void registers_reset(int reload);
 +      timing.hole_timeout = 0;
 +      timing.switching = 0;
-+      timing.tick_reload = reload;
++      timing.tick_reload = tick_length(reload);
 +    endfunction
 +
 +    // rate switch
@@ -385,6 +390,7 @@
 +      real    ratio = new_period > old_period ? new_period / old_period : 1.0;
 +      longint least = pause > 2 ? pause - 2 : 0;
 +      longint most = longint'($ceil(real'(rest) * ratio)) + pause + 2;
++      int     length = tick_length(new_reload);
 +      timing.switching = 0;
 +      foreach (hypotheses[h]) begin
 +        rob_model model = hypotheses[h];
@@ -401,8 +407,8 @@
 +          for (longint counted = least; counted <= most; counted++)
 +            for (longint change = timing.switch_rise; change <= timing.switch_rise + counted; change++)
 +              for (int phase = 0; phase <= model.hole_reload[s]; phase++) begin
-+                longint first = count_end(model.hole_from[s], phase, model.hole_ticks[s], model.hole_reload[s], new_reload, change);
-+                longint last = count_end(model.hole_to[s], phase, model.hole_ticks[s], model.hole_reload[s], new_reload, change);
++                longint first = count_end(model.hole_from[s], phase, model.hole_ticks[s], model.hole_reload[s], length, change);
++                longint last = count_end(model.hole_to[s], phase, model.hole_ticks[s], model.hole_reload[s], length, change);
 +                first = first <= timing.switch_rise ? first :
 +                        first >= timing.switch_rise + counted ? first - counted + span : timing.switch_rise;
 +                last = last <= timing.switch_rise ? last :
@@ -414,13 +420,13 @@
 +          model.hole_latest[s] = latest + 64;
 +        end
 +      end
-+      timing.tick_reload = new_reload;
++      timing.tick_reload = length;
 +    endfunction
 +
      // the readings of one word: before or after a pending session write and a due timeout
      function void branch(rob_model model, link_word w, ref rob_model out [$]);
        rob_model ways [$];
-@@ -700,7 +945,7 @@
+@@ -700,7 +951,7 @@
        foreach (ways[i]) begin
          int s = ways[i].lookup(w.key());
          out.push_back(ways[i]);
@@ -429,7 +435,7 @@
            longint earliest = skip_earliest(ways[i], s);
            longint latest = skip_latest(ways[i], s);
            if (w.verdict_edge >= earliest && w.transfer <= latest) begin
-@@ -753,7 +998,7 @@
+@@ -753,7 +1004,7 @@
          bit       patient [SESSIONS];
          rob_model open [$];
          for (int s = 0; s < SESSIONS; s++)
@@ -596,7 +602,7 @@
          wait_steps(300);
          if (rate_busy_seen || rate_high_seen == value[0])
            fail($sformatf("rate_busy %0d and rate_high %0d with CLOCK_SELECT %0d after a core reset in a switch (offset %0d)",
-@@ -2484,6 +2503,302 @@
+@@ -2484,6 +2503,319 @@
      endtask
  
  
@@ -714,6 +720,23 @@
 +      wait_drained();
 +      check_skip(creators[3], creators[3], 4095, 3, "4,095 ticks, session 3");
 +      check_skip(creators[4], creators[4], 4095, 3, "4,095 ticks, session 4");
++
++      // a reload of 0 counts as one cycle
++      write_register(TICK_RELOAD_HIGH, 0);
++      expect_register(TICK_RELOAD_HIGH, 0, 32'hFFFF);
++      write_register(HOLE_TIMEOUT, 5);
++      wait_steps(20);
++      creator = hole_behind(2, 3);
++      wait_count_end(creator, 3, 2000);
++      earliest = creator.transfer + 5;
++      latest = creator.verdict_edge + 6 + 64;
++      while (cycle <= latest) @(step_done);
++      check_window(creator, earliest, latest, "hole of 5 ticks with TICK_RELOAD_HIGH at 0");
++      note($sformatf("NOTE hole with TICK_RELOAD_HIGH at 0: appeared at edge %0d, skipped at edge %0d, window %0d to %0d",
++                     creator.transfer, released_at.exists(creator.data[63:0]) ? released_at[creator.data[63:0]] : -1,
++                     earliest, latest));
++      wait_drained();
++      write_register(TICK_RELOAD_HIGH, 3);
 +
 +      // 0 while a hole counts, then 7: the hole goes on from the ticks it had left
 +      write_register(TICK_RELOAD_HIGH, 20);
@@ -899,7 +922,7 @@
      // main
  
      task run();
-@@ -2569,7 +2884,10 @@
+@@ -2569,7 +2901,10 @@
  
        case (test_name)
          "workload": run_workload();

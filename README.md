@@ -87,9 +87,12 @@ Open in 1.2 (runs/r32_eco_signoff.rst):
   (1.1, its sign-off and checks, the ECO, its sign-off with `--record` and
   its checks), then `signoff run --release` with the ECO's configuration.
   The ECO database of r32 was built in steps across runs r30 to r32.
-- Review rows ER-6 (a TICK_RELOAD of 0), ER-9 (a skip against a reopened
-  session) and ER-13 (an access while core_clk is stopped) have no
-  covering run.
+- Review rows ER-9 (a skip against a reopened session) and ER-13 (an
+  access while core_clk is stopped) have no covering run; both are 1.1
+  behaviour that the change leaves as it was. ER-6 (a TICK_RELOAD of 0) is
+  covered by a case in the holes run's timeout cases, added after run r32,
+  whose sign-off run did not include it (the case passes on the patched
+  copy and fails on a copy whose reload of 0 counts 65,536 cycles).
 - The placement estimates read 1.1's own timer paths up to -22.5 ps at SS
   after the pre-route repair, with launch clocks about 40 ps later than in
   the extraction (r31); the routed extraction and sign-off see no miss. Which
