@@ -7,19 +7,21 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 # The patched copy is rewritten only where its content changes, so that the
 # stages after it see the same files as long as the patches stay the same.
+# make signoff runs several makes at once that each prepare the copy, so the
+# scratch folder and files carry the shell's process number.
 eco-sources:
-	@rm -rf $(ECO_OUT)/src.new && mkdir -p $(ECO_OUT)/src.new
-	@cp -r rtl tb design.json $(ECO_OUT)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_OUT)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO_OUT)/src.new -name '*.orig' -delete
-	@rsync -rc --delete $(ECO_OUT)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_OUT)/src.new
-	@$(PYTHON_EXE) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_OUT)/design.json.new
-	@if cmp -s $(ECO_OUT)/design.json.new $(ECO_OUT)/design.json; then rm $(ECO_OUT)/design.json.new; \
-	  else mv $(ECO_OUT)/design.json.new $(ECO_OUT)/design.json; fi
+	@scratch=$(ECO_OUT)/src.new.$$$$; rm -rf $$scratch && mkdir -p $$scratch && \
+	cp -r rtl tb design.json $$scratch/ && \
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $$scratch < $$patch || { echo "eco: $$patch does not apply"; rm -rf $$scratch; exit 1; }; \
+	done && \
+	find $$scratch -name '*.orig' -delete && \
+	rsync -rc --delete $$scratch/ $(ECO_SRC)/ && rm -rf $$scratch
+	@json=$(ECO_OUT)/design.json.new.$$$$; \
+	$(PYTHON_EXE) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $$json && \
+	if cmp -s $$json $(ECO_OUT)/design.json; then rm $$json; else mv $$json $(ECO_OUT)/design.json; fi
 	@$(PYTHON_EXE) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/macros/" not in f))' \
-		$(ECO_OUT)/design.json > $(ECO_OUT)/rtl_files.txt
+		$(ECO_OUT)/design.json > $(ECO_OUT)/rtl_files.txt.$$$$ && mv $(ECO_OUT)/rtl_files.txt.$$$$ $(ECO_OUT)/rtl_files.txt
 
 eco-bench: eco-sources
 	$(ECO_SRC)/tb/run.sh
