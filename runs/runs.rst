@@ -238,6 +238,15 @@ Runs
      - no congestion warning (incremental global route)
      - 0 (signoff drc)
      - 11,199 without macros (signoff figure cell_area_um2)
+   * - r33 make signoff for release 1.2, fresh clone
+     - d93b9c7 (fresh clone, build/ empty)
+     - 1.1 to GDS and SIGNOFF PASS with ``--record``; ECO to GDS, the same database as r32; the ECO's sign-off run stopped (make: a race; by hand: the session's end)
+     - +4.4 (1.1), +2.3 (ECO, flow report)
+     - 0
+     - +2.7 (1.1), +1.1 (ECO, flow report)
+     - no congestion warning
+     - 0 (1.1, signoff drc)
+     - 11,072 (1.1), 11,199 (ECO)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout
