@@ -240,7 +240,7 @@ Runs
      - 11,199 without macros (signoff figure cell_area_um2)
    * - r33 make signoff for release 1.2, fresh clone
      - d93b9c7 (fresh clone, build/ empty)
-     - 1.1 to GDS and SIGNOFF PASS with ``--record``; ECO to GDS, the same database as r32; the ECO's sign-off run stopped (make: a race; by hand: the session's end)
+     - 1.1 to GDS and SIGNOFF PASS with ``--record``; ECO to GDS, the same database as r32; the ECO's sign-off run stopped on a race in make, then by hand SIGNOFF PASS with ``--record``
      - +4.4 (1.1), +2.3 (ECO, flow report)
      - 0
      - +2.7 (1.1), +1.1 (ECO, flow report)

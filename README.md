@@ -24,7 +24,7 @@ described in runs/releases.rst, and each run in its record under runs/.
 |---|---|---|---|---|
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps, skew 66.6 ps; idle ratio 19.21% at SS on the netlist's own activity, **over the limit** (r25) |
 | 1.1 | 9316c50 (design and flow of 8ba88be) | r28, repeated as r29 at ecd81ad | SIGNOFF PASS: `make signoff` in a fresh clone, then `signoff run --release` (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT |
-| 1.2 | not released | r33: `make signoff` in a fresh clone of d93b9c7 (ECO figures as r32, the same database) | **open**: 1.1 SIGNOFF PASS again; the ECO built byte for byte as in r32, its checks pass but eco-check-switching-netlist (views rule, fixed in 434ad8d); the ECO's sign-off run was stopped by the session's end without a verdict | HOLE_TIMEOUT 12 bits; 3,455 cells added, 2,590 removed, 19 resized, 0 moved; setup +2.3 ps (high, SS), hold +1.1 ps (FF); idle ratio 12.63% at SS; longest chain 298; ECO 74 minutes from 7_eco to GDS (r32) |
+| 1.2 | not released | r33: `make signoff` in a fresh clone of d93b9c7 (ECO figures as r32, the same database) | **open**: 1.1 SIGNOFF PASS again; the ECO built byte for byte as in r32, its checks pass but eco-check-switching-netlist (views rule, fixed in 434ad8d); the ECO's sign-off with `--record`, started by hand after make's own run stopped on a race (fixed in 37dc8e4), SIGNOFF PASS (29 passed) | HOLE_TIMEOUT 12 bits; 3,455 cells added, 2,590 removed, 19 resized, 0 moved; setup +2.3 ps (high, SS), hold +1.1 ps (FF); idle ratio 12.63% at SS; longest chain 298; ECO 74 minutes from 7_eco to GDS (r32) |
 
 Release 1.1 is the current release. Its figures come from runs r28 (commit
 9316c50) and r29 (commit ecd81ad). Release 1.2's figures come from runs r32
@@ -81,13 +81,13 @@ writes from the ECO run and which the ECO stage compares with its run.
 | rate switches, RTL and routed netlist; four-state reset | >= 555 ps at the RTL, no X | 555 ps; netlist 529 ps (SS) and 542 ps (FF) against the window's own phases, faults caught; no X | eco-check-switching, eco-check-switching-netlist, eco-check-xcheck, r32 |
 | hand-off views against 1.1 | LEF and pins unchanged | LEF the same file; Liberty the same pins and 20 arcs, at most 0.36 ps apart | eco-report-views, r32 |
 | ECO run time, 7_eco to GDS | recorded | 4,448 s of stage time, against 11,205 s for 1.1's flow (r29) | eco-flow, r32 |
-| `make signoff` in a fresh clone, then `signoff run --release` | SIGNOFF PASS for 1.1 and 1.2, every check passing | r33: 1.1 SIGNOFF PASS and every 1.1 check; ECO database as r32; the ECO's sign-off run was stopped by the session's end without a verdict; eco-check-switching-netlist failed on the views rule fixed in 434ad8d; release run **not done** | make signoff, r33 |
+| `make signoff` in a fresh clone, then `signoff run --release` | SIGNOFF PASS for 1.1 and 1.2, every check passing | r33: 1.1 SIGNOFF PASS and every 1.1 check; ECO database as r32; the ECO's sign-off with `--record`, started by hand after make's own run stopped on a race (fixed in 37dc8e4), SIGNOFF PASS (29 passed); eco-check-switching-netlist failed on the views rule fixed in 434ad8d; release run **not done** | make signoff, r33 |
 
 Open in 1.2 (runs/r32_eco_signoff.rst, runs/r33_release.rst):
 - The release itself (runs/r33_release.rst): in r33's fresh clone, make
   signoff's ECO sign-off run stopped at once on a race between two makes
   preparing the patched copy (fixed in 37dc8e4), and the same command
-  started by hand was stopped by the session's end without a verdict. A sign-off run of the ECO with `--record`,
+  started by hand gave SIGNOFF PASS (29 passed, figures recorded).
   eco-check-switching-netlist at 434ad8d or later on that database, and
   `signoff run --release` remain. make signoff's parallel makes also race
   on the flow's stage-hash scratch files (flow/flow.mk, 1.1's rule); no
