@@ -6,59 +6,76 @@ export TMPDIR := /tmp
 FLOW_THREADS = 8
 SIGNOFF ?= signoff
 CONFIG := signoff/murten_rob.toml
-ECO_CONFIG := signoff/murten_rob_eco.toml
 
-.PHONY: all ci ci-main eco-bench-signoff bench bench-signoff sessions model signoff signoff-run signoff-checks early check-floorplan check-switch-fault-selftest
+.PHONY: all ci ci-main bench bench-signoff sessions model signoff signoff-run signoff-checks early check-floorplan check-switch-fault-selftest
 
 all: bench
+
+# The design is the locked RTL and testbench of 1.1 with the patches in eco/
+# applied, in a copy under build/src that the flow, the benches and sign-off
+# read. build/design.json names the copy's files. Every make first brings the
+# copy up to date and then reads its file list; files whose content is the same
+# keep their dates.
+SRC = build/src
+DESIGN_JSON = build/design.json
+SOURCE_PATCHES = $(sort $(wildcard eco/*.patch))
+
+include build/sources.mk
+
+build/sources.mk: design.json eco/design_json.py $(SOURCE_PATCHES) $(shell find rtl tb -type f)
+	@scratch=build/src.new.$$$$; rm -rf $$scratch && mkdir -p $$scratch && \
+	cp -r rtl tb design.json $$scratch/ && \
+	for patch in $(SOURCE_PATCHES); do \
+	  patch -s -p1 -d $$scratch < $$patch || { echo "sources: $$patch does not apply"; rm -rf $$scratch; exit 1; }; \
+	done && \
+	find $$scratch -name '*.orig' -delete && \
+	rsync -rc --delete --exclude /build $$scratch/ $(SRC)/ && rm -rf $$scratch
+	@$(PYTHON_EXE) eco/design_json.py $(SRC)/design.json $(SRC) $(DESIGN_JSON).new.$$$$ && \
+	if cmp -s $(DESIGN_JSON).new.$$$$ $(DESIGN_JSON); then rm $(DESIGN_JSON).new.$$$$; \
+	else mv $(DESIGN_JSON).new.$$$$ $(DESIGN_JSON); fi
+	@echo "# patched copy of $(SOURCE_PATCHES)" > $@
 
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/images.mk
 -include model/model.mk
--include eco/eco.mk
 
 bench:
-	tb/run.sh
+	$(SRC)/tb/run.sh
 
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-eco-bench-signoff: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_OUT) --only design,bench,mutants,coverage --out build/signoff/eco_ci
-
 sessions:
-	tb/sessions.sh 24
-	tb/sessions.sh 32
-	tb/sessions.sh 40
+	$(SRC)/tb/sessions.sh 24
+	$(SRC)/tb/sessions.sh 32
+	$(SRC)/tb/sessions.sh 40
 
 early: build/flow/3_1_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_place_gp.odb --out build/signoff/early
 
-ci-main: bench-signoff sessions flow-ci early check-floorplan check-floorplan-selftest check-switch-fault-selftest
+ci-main: sessions flow-ci early check-floorplan check-floorplan-selftest check-switch-fault-selftest
 
-# The ECO's function checks on the patched copy run beside the rest.
+# The function checks of sign-off run beside the flow.
 ci:
 	@mkdir -p build
 	@status=0; \
-	$(MAKE) --no-print-directory eco-bench-signoff > build/eco_bench_signoff.log 2>&1 & \
-	eco=$$!; \
+	$(MAKE) --no-print-directory bench-signoff > build/bench_signoff.log 2>&1 & \
+	bench=$$!; \
 	$(MAKE) --no-print-directory ci-main FLOW_THREADS=$(FLOW_THREADS) || status=1; \
-	wait $$eco || status=1; \
-	echo "== ECO function checks (build/eco_bench_signoff.log)"; cat build/eco_bench_signoff.log; \
+	wait $$bench || status=1; \
+	echo "== function checks (build/bench_signoff.log)"; cat build/bench_signoff.log; \
 	exit $$status
 
 # the verdict of check-switching-netlist's fault runs, on made-up logs
 check-switch-fault-selftest:
 	scripts/switch_fault_selftest.sh
 
-# Full sign-off from the sources: release 1.1's layout to GDS with its
-# timing ECO, the 1.2 ECO on it, then the command and the project's own checks
-# on both. The checks of 1.1 and then of the ECO go to build/signoff_checks.log
-# and are printed at the end, since they share the simulation folders. Every
-# step runs, and the target fails at the end if any of them failed.
+# Full sign-off from the sources: the layout to GDS with its timing ECO, then
+# the command and the project's own checks side by side. Every step runs, and
+# the target fails at the end if any of them failed.
 SIGNOFF_CHECKS = check-clock check-slvt check-utilization check-power check-scan check-switching \
-	check-switching-netlist check-xcheck
+	check-switching-netlist check-xcheck check-handoff-sdc check-handoff-sdc-selftest
 
 SIGNOFF_JOBS = 8
 
@@ -78,14 +95,9 @@ signoff: flow-backend
 	checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run FLOW_THREADS=$(FLOW_THREADS) > build/signoff_run.log 2>&1 & \
 	run=$$!; \
-	$(MAKE) --no-print-directory eco-flow FLOW_THREADS=$(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run FLOW_THREADS=$(FLOW_THREADS) > build/signoff_eco_run.log 2>&1 & \
-	eco_run=$$!; \
 	wait $$checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-checks FLOW_THREADS=$(FLOW_THREADS) > build/signoff_eco_checks.log 2>&1 || status=1; \
 	wait $$run || status=1; \
-	wait $$eco_run || status=1; \
-	for log in signoff_run signoff_checks signoff_eco_run signoff_eco_checks; do \
+	for log in signoff_run signoff_checks; do \
 	  echo "== $$log (build/$$log.log)"; cat build/$$log.log; \
 	done; \
 	exit $$status

@@ -21,7 +21,7 @@ BACKEND_TIMING = flow/settings/common.tcl flow/scripts/timing.tcl flow/scripts/b
 	$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 
 .PHONY: flow-cts flow-global-route flow-route flow-finish flow-eco flow-eco-attempt flow-backend views \
-	check-clock check-slvt check-utilization check-power check-scan check-switching check-switching-netlist check-xcheck report-hold-classes \
+	check-clock check-slvt check-utilization check-power check-scan check-switching check-switching-netlist check-xcheck check-handoff-sdc check-handoff-sdc-selftest report-hold-classes \
 	report-exceptions report-clock-tree report-clock-arrivals
 
 # clock tree
@@ -129,7 +129,7 @@ VIEW_CORNERS = slow fast
 VIEW_MODES = high low shift
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
 	$(foreach corner,$(VIEW_CORNERS),$(foreach view,lib spef sdf,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).$(view))) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/common.tcl
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_OUT)/$(VIEW_STAGE).gds
 	@mkdir -p $(@D)
@@ -156,15 +156,32 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdf: $(VIEW_DB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
 	$(call flow_run,sdf_$*,env VIEW_DB=$(VIEW_DB) VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
 		VIEW_SDF=$@ $(FLOW_OPENROAD) flow/scripts/sdf.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/murten_rob_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/common.tcl: constraints/common.tcl
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints of each mode as plain SDC, with the port budgets' reference
+# pins taken from the database
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_DB) constraints/murten_rob_%.sdc constraints/common.tcl flow/scripts/handoff_sdc.tcl \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+	$(call flow_run,views_sdc_$*,env VIEW_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* \
+		VIEW_MODE_SDC=constraints/murten_rob_$*.sdc $(FLOW_OPENROAD) flow/scripts/handoff_sdc.tcl)
 
 views: $(VIEW_FILES)
+
+# The hand-off SDC files must stand alone: read in OpenSTA on the hand-off
+# netlist, with no source command and no call of the sign-off helper. The
+# self-test feeds the check a mode file of the flow, which uses the helper.
+HANDOFF_SDC_CHECK = VIEWS_DIR=$(VIEWS_DIR) $(FLOW_ENV) sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+
+check-handoff-sdc: $(VIEW_FILES)
+	@for mode in $(VIEW_MODES); do \
+	  HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc $(HANDOFF_SDC_CHECK) || exit 1; \
+	done
+
+check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN_NAME).v
+	@mkdir -p build/selftest
+	@HANDOFF_SDC=constraints/murten_rob_high.sdc $(HANDOFF_SDC_CHECK) > build/selftest/handoff_sdc.log 2>&1; \
+	status=$$?; cat build/selftest/handoff_sdc.log; \
+	if [ $$status -eq 0 ]; then echo "selftest: the check passed a file that uses the helper"; exit 1; fi; \
+	grep -q "^FAIL .*matches 'at_mean_arrival'" build/selftest/handoff_sdc.log || { echo "selftest: the helper call was not seen"; exit 1; }; \
+	echo "selftest: the check refused the flow's mode file, as it must"
 
 # project checks, each prints its figure and fails on a miss
 REPORT_DB ?= $(FLOW_OUT)/$(VIEW_STAGE).odb
@@ -210,21 +227,21 @@ REPORT_SPEF ?= $(wildcard $(basename $(REPORT_DB)).spef)
 # register activity propagated through the logic is kept beside it as an
 # estimate.
 check-power: $(REPORT_DB)
-	tb/power/activity.sh
-	tb/power/netlist_activity.sh $(basename $(REPORT_DB)).v
-	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) POWER_ESTIMATE=1 $(FLOW_ENV) \
+	$(SRC)/tb/power/activity.sh
+	$(SRC)/tb/power/netlist_activity.sh $(abspath $(basename $(REPORT_DB)).v)
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) POWER_ACTIVITY=$(SRC)/build/power POWER_ESTIMATE=1 $(FLOW_ENV) \
 		openroad -no_init -no_splash -exit -threads 1 scripts/power_ratio.tcl
-	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(FLOW_ENV) \
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) POWER_NETLIST_ACTIVITY=$(SRC)/build/power_netlist $(FLOW_ENV) \
 		openroad -no_init -no_splash -exit -threads 1 scripts/power_netlist.tcl
 
 check-scan: $(REPORT_DB)
 	SCAN_DB=$(REPORT_DB) tb/scan_shift.sh
 
 check-switching:
-	tb/switch.sh
+	$(SRC)/tb/switch.sh
 
 check-xcheck:
-	tb/xcheck.sh
+	$(SRC)/tb/xcheck.sh
 
 # rate switching on the routed netlist with the SDF of each corner, and the
 # two short-phase faults at SS, which must fail with the short phase seen at
@@ -234,13 +251,13 @@ SWITCH_NETLIST_VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)
 
 check-switching-netlist: $(SWITCH_NETLIST_VIEWS)
 	@mkdir -p build/switch_netlist
-	@SWITCH_VIEWS=$(VIEWS_DIR) tb/switch_netlist.sh slow > build/switch_netlist/slow.log 2>&1 & \
-	SWITCH_VIEWS=$(VIEWS_DIR) tb/switch_netlist.sh fast > build/switch_netlist/fast.log 2>&1 & \
-	SWITCH_VIEWS=$(VIEWS_DIR) FAULT=short_phase tb/switch_netlist.sh slow > build/switch_netlist/fault_switch.log 2>&1 & \
-	SWITCH_VIEWS=$(VIEWS_DIR) FAULT=short_phase_steady tb/switch_netlist.sh slow > build/switch_netlist/fault_steady.log 2>&1 & \
+	@SWITCH_VIEWS=$(abspath $(VIEWS_DIR)) $(SRC)/tb/switch_netlist.sh slow > build/switch_netlist/slow.log 2>&1 & \
+	SWITCH_VIEWS=$(abspath $(VIEWS_DIR)) $(SRC)/tb/switch_netlist.sh fast > build/switch_netlist/fast.log 2>&1 & \
+	SWITCH_VIEWS=$(abspath $(VIEWS_DIR)) FAULT=short_phase $(SRC)/tb/switch_netlist.sh slow > build/switch_netlist/fault_switch.log 2>&1 & \
+	SWITCH_VIEWS=$(abspath $(VIEWS_DIR)) FAULT=short_phase_steady $(SRC)/tb/switch_netlist.sh slow > build/switch_netlist/fault_steady.log 2>&1 & \
 	wait; status=0; \
-	margin=$$(sed -nE 's/^ *localparam int PHASE_MARGIN_PS = ([0-9]+);.*/\1/p' tb/switch_tb.sv); \
-	[ -n "$$margin" ] || { echo "no PHASE_MARGIN_PS in tb/switch_tb.sv"; status=1; }; \
+	margin=$$(sed -nE 's/^ *localparam int PHASE_MARGIN_PS = ([0-9]+);.*/\1/p' $(SRC)/tb/switch_tb.sv); \
+	[ -n "$$margin" ] || { echo "no PHASE_MARGIN_PS in $(SRC)/tb/switch_tb.sv"; status=1; }; \
 	for run in slow fast; do \
 	  echo "== $$run"; grep -E '^(ERROR|FIGURE|PASS|FAIL)|took' build/switch_netlist/$$run.log; \
 	  tail -n 1 build/switch_netlist/$$run.log | grep -qx PASS || status=1; \

@@ -1,7 +1,7 @@
 # Murten-ROB, flat in ASAP7: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.5

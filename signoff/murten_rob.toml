@@ -1,12 +1,14 @@
 include = ["signoff/murten_rob.limits.toml", "signoff/murten_rob.timing.toml"]
-design = "design.json"
+design = "build/design.json"
 patience = 4
 
 # the stage signed off: 7_eco, or 6_final with -D stage=6_final;
-# flow names the folder that holds it (a copy kept for a long run: -D flow=build/r17)
+# flow names the folder that holds it (a copy kept for a long run: -D flow=build/r17);
+# src is the patched copy of the RTL and testbench that make prepares
 [vars]
 stage = "7_eco"
 flow = "build/flow"
+src = "build/src"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -15,11 +17,11 @@ gds = "$flow/$stage.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
+model = ["$src/rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
+model = ["$src/rtl/macros/fakeram_256x64.sv"]
 
 [power]
 workload = "test=workload"
