@@ -36,10 +36,12 @@ endef
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 # A stage is redone when the hash of its inputs changes, never for a date alone.
+# make signoff runs several makes that hash the same stages at once, so each
+# writes its own scratch file.
 define flow_hash
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(@F) changed"; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "flow: $(@F) changed"; fi
 endef
 
 .PHONY: flow-force flow-synth flow-scan flow-floorplan flow-pdn flow-place flow-ci flow-times \
