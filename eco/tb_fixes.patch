@@ -1,0 +1,730 @@
+diff --git a/tb/murten_rob_tb.sv b/tb/murten_rob_tb.sv
+index 1808def..4da21b7 100644
+--- a/tb/murten_rob_tb.sv
++++ b/tb/murten_rob_tb.sv
+@@ -120,6 +120,15 @@ module murten_rob_tb;
+   always @(sys_clk)
+     if (track_low) track_clk = sys_clk;
+ 
++  // edges of the clock that reaches the core, to tell which source runs
++  real core_edge_ns = -100.0;
++  real core_period_ns = 100.0;
++
++  always @(posedge dut.core_clk) begin
++    core_period_ns = $realtime - core_edge_ns;
++    core_edge_ns = $realtime;
++  end
++
+   initial begin
+     mac_clk = 0;
+     sys_clk = 0;
+@@ -264,7 +273,7 @@ module murten_rob_tb;
+     bit [1:0] last_write_status;
+ 
+     // ring, kind 0 and 1 for the header and data of a request, 2 and 3 for a packet
+-    // that must come back unchanged, 4 for a stray word
++    // that must come back unchanged, 4 for a stray word, 5 for an idle cycle
+     typedef struct {
+       bit [31:0] word;
+       int        kind;
+@@ -655,7 +664,11 @@ module murten_rob_tb;
+           ring_partial = 0;
+         end
+       end
+-      if (ring_send.size() > 0) begin
++      if (ring_send.size() > 0 && ring_send[0].kind == 5) begin
++        void'(ring_send.pop_front());
++        pin_ring_valid = 0;
++        pin_ring_data = random32();
++      end else if (ring_send.size() > 0) begin
+         ring_item_t item = ring_send.pop_front();
+         pin_ring_valid = 1;
+         pin_ring_data = item.word;
+@@ -676,7 +689,7 @@ module murten_rob_tb;
+     endtask
+ 
+     task ring_access(input int kind, input bit [11:0] address, input bit [31:0] value,
+-                               output bit [1:0] status, output bit [31:0] data);
++                               output bit [1:0] status, output bit [31:0] data, input int limit = 64);
+       while (ring_waiting) @(ring_step_done);
+       ring_tag++;
+       ring_waiting = 1;
+@@ -687,7 +700,7 @@ module murten_rob_tb;
+       ring_send.push_back('{{kind[1:0], NODE, 2'b00, ring_tag, address}, 0});
+       ring_send.push_back('{value, 1});
+       while (ring_data_sent < 0 && !ring_aborted) @(ring_step_done);
+-      while (!ring_answered && !ring_aborted && ring_cycle <= ring_data_sent + 64) @(ring_step_done);
++      while (!ring_answered && !ring_aborted && ring_cycle <= ring_data_sent + limit) @(ring_step_done);
+       status = 2'd3;
+       data = 0;
+       if (ring_answered) begin
+@@ -697,7 +710,7 @@ module murten_rob_tb;
+         if (kind == WRITE && status == 0 && data != value)
+           fail($sformatf("write response to %h carries %h, not the data written %h", address, data, value));
+       end else if (!ring_aborted) begin
+-        fail($sformatf("no ring response to the request for %h within 64 ring cycles", address));
++        fail($sformatf("no ring response to the request for %h within %0d ring cycles", address, limit));
+       end
+       ring_waiting = 0;
+     endtask
+@@ -740,11 +753,11 @@ module murten_rob_tb;
+       if ((value & mask) != (want & mask)) fail($sformatf("register %h reads %h, expected %h", address, value & mask, want & mask));
+     endtask
+ 
+-    task write_session(int s, bit [31:0] value, int want = 0);
++    task write_session(int s, bit [31:0] value, int want = 0, int limit = 64);
+       bit [1:0]  status;
+       bit [31:0] data;
+       fork
+-        ring_access(WRITE, SESSION + 12'(s), value, status, data);
++        ring_access(WRITE, SESSION + 12'(s), value, status, data, limit);
+         begin
+           while (ring_data_sent < 0 && ring_waiting) @(ring_step_done);
+           if (s < SESSIONS) tracker.write_start(s, value, cycle);
+@@ -936,6 +949,13 @@ module murten_rob_tb;
+       core_reset_step = -1;
+     endtask
+ 
++    // mac_clk runs at the core when the last two core_clk edges were a
++    // mac_clk period apart and no edge has been missed since
++    function bit core_on_mac();
++      real limit = (mac_period + 2.5) / 2.0;
++      return core_period_ns < limit && $realtime - core_edge_ns < limit;
++    endfunction
++
+     task switch_rate(bit low);
+       bit [1:0]  status;
+       bit [31:0] data;
+@@ -1279,6 +1299,16 @@ module murten_rob_tb;
+         wait_drained();
+         check_skip(creator, creator, 2, 20, $sformatf("hole of session %0d under traffic", s));
+       end
++
++      // duplicates of the stored word keep the hole's count running, one in
++      // every cycle, then one in every other cycle
++      for (int pause = 0; pause < 2; pause++) begin
++        open_session(0, key_of(0), 3000);
++        creator = send(0, 0, 3002);
++        for (int i = 0; i < 1500 / (pause + 1); i++) void'(send(0, 0, 3002, 0, pause));
++        wait_drained();
++        check_skip(creator, creator, 2, 20, $sformatf("hole under a duplicate every %0d cycles", pause + 1));
++      end
+       write_register(HOLE_TIMEOUT, 0);
+       write_register(TICK_RELOAD_HIGH, 900);
+       close_all();
+@@ -1568,8 +1598,13 @@ module murten_rob_tb;
+     // bitmap export
+ 
+     task run_bitmap();
+-      link_word w;
+-      link_word words [$];
++      link_word  w;
++      link_word  words [$];
++      int        first;
++      bit        exported;
++      bit [11:0] ssn;
++      bit        shown;
++      longint    closed;
+ 
+       power_up();
+       open_sessions(0, 15);
+@@ -1671,6 +1706,55 @@ module murten_rob_tb;
+         void'(send(0, s, ws));
+         wait_drained();
+       end
++
++      // a request merged after a window move, while session 1's export keeps
++      // the engine busy. The export must carry the window of the later word.
++      open_session(0, key_of(0), 0);
++      first = tracker.observed.exports.size();
++      void'(send(0, 1, tracker.lead().head[1], EXPORT));
++      void'(send(0, 0, 10, EXPORT));
++      void'(send(0, 0, 1124));
++      w = send(0, 0, 1030, EXPORT);
++      exported = 0;
++      for (int waited = 0; waited < 2000 && !exported; waited++) begin
++        @(step_done);
++        for (int i = first; i < tracker.observed.exports.size(); i++)
++          if (!exported && tracker.observed.exports[i].session == 0) begin
++            exported = 1;
++            ssn = tracker.observed.exports[i].ssn;
++            shown = tracker.observed.exports[i].rows[14][33];
++          end
++      end
++
++      // stop at a miss, because the model would wait for an export of the later request
++      if (!exported || ssn != 101 || !shown) begin
++        if (!exported) fail("merged request after a window move: session 0 was not exported");
++        else fail($sformatf("merged request after a window move: export of session 0 with window start %0d and sn 1030 %0s, expected window start 101 and sn 1030 set",
++                            ssn, shown ? "set" : "clear"));
++        conclude();
++      end
++      wait_drained();
++
++      // a close applied before the session's export starts, behind the
++      // exports of 20 other sessions. Row 0's positions of sn 10 to 60 stand
++      // for sn 1034 to 1084 after the window moves to 300.
++      for (int s = 1; s <= 20; s++)
++        if (!tracker.lead().enabled[s]) open_session(s, key_of(s), 0);
++      open_session(0, key_of(0), 10);
++      for (int sn = 10; sn <= 60; sn++) void'(send(0, 0, 12'(sn)));
++      void'(send(0, 0, 300, BAR));
++      wait_drained();
++      first = tracker.observed.exports.size();
++      for (int s = 1; s <= 20; s++) void'(send(s % 3, s, tracker.lead().head[s], EXPORT));
++      void'(send(0, 0, 301, EXPORT));
++      wait_sent(0);
++      close_session(0);
++      closed = cycle;
++      wait_drained();
++      for (int i = first; i < tracker.observed.exports.size(); i++)
++        if (tracker.observed.exports[i].session == 0 && tracker.observed.exports[i].start <= closed)
++          fail($sformatf("close against an export: the export of session 0 started at edge %0d, before the close was answered at edge %0d",
++                         tracker.observed.exports[i].start, closed));
+       close_all();
+     endtask
+ 
+@@ -1881,6 +1965,39 @@ module murten_rob_tb;
+         expect_register(CLOCK_STATUS, low ? 32'h2 : 32'h1, 32'h1F);
+       end
+       write_register(RATE_PAUSE, 64);
++
++      // a session write in the pause of a switch while released descriptors
++      // wait. rel_tready is held low until link ready drops for the switch,
++      // so that the pause starts with descriptors queued.
++      begin
++        bit [11:0] h = tracker.lead().head[0];
++        link_word  queued [$];
++        int        owed = 0;
++        write_register(RATE_PAUSE, 800);
++        rel_force_low = 1;
++        for (int i = 0; i < 24; i++) queued.push_back(send(i % 3, 0, h + 12'(i)));
++        foreach (queued[i]) wait_answered(queued[i]);
++        wait_steps(20);
++        fork
++          switch_rate(1);
++          begin
++            while (ready_seen[0]) @(step_done);
++            wait_steps(4);
++            rel_force_low = 0;
++            while (!rate_busy_seen) @(step_done);
++            foreach (queued[i])
++              if (!released_at.exists(queued[i].data[63:0])) owed++;
++            if (owed == 0) fail("no released descriptor was left queued when rate_busy rose");
++            write_session(0, {1'b1, 3'b000, h + 12'd100, key_of(0)}, 0, 400);
++            if (rate_busy_seen) fail("a SESSION write in the pause of a switch was answered while rate_busy is high");
++          end
++        join
++        wait_drained();
++        expect_released(queued, "descriptors queued across the pause");
++        note($sformatf("NOTE session write in the pause: %0d of 24 descriptors queued when rate_busy rose", owed));
++        write_register(RATE_PAUSE, 64);
++        switch_rate(0);
++      end
+       close_all();
+     endtask
+ 
+@@ -1954,6 +2071,38 @@ module murten_rob_tb;
+       wait_ring(8);
+       if (forwards.size() > 0) fail($sformatf("%0d forwarded ring packets did not come back", forwards.size()));
+ 
++      // a response due while packets pass with an idle cycle between them
++      write_register(HOLE_TIMEOUT, 32'h5A3);
++      begin
++        longint last_sent = -1;
++        fork
++          read_register(HOLE_TIMEOUT, value);
++          begin
++            while (!ring_waiting) @(ring_step_done);
++            for (int i = 0; i < 16; i++) begin
++              ring_send.push_back('{32'd0, 5});
++              ring_send.push_back('{{2'd0, i % 2 == 0 ? NODE : 6'(i), 2'(i), 10'(37 * i), 12'hBCD}, 2});
++              ring_send.push_back('{random32(), 3});
++            end
++            while (ring_send.size() > 0) @(ring_step_done);
++            last_sent = forward_building.sent;
++          end
++        join
++        wait_ring(4);
++        if (forwards.size() > 0) begin
++          fail($sformatf("%0d packets that passed the node while its response was due did not come back whole", forwards.size()));
++          forwards.delete();
++        end
++        if (value != 32'h5A3) fail($sformatf("HOLE_TIMEOUT read %h while packets passed, expected 000005A3", value));
++        if (ring_answered && ring_answer_at < last_sent + 4)
++          fail($sformatf("response header out at ring cycle %0d, before the passing packets had gone by at %0d",
++                         ring_answer_at, last_sent + 4));
++        else if (ring_answered)
++          note($sformatf("NOTE response behind passing packets: header out %0d ring cycles after the last passing word",
++                         ring_answer_at - last_sent - 3));
++      end
++      write_register(HOLE_TIMEOUT, 0);
++
+       // a session opened at 2500
+       open_session(0, key_of(0), 2500);
+       words.delete();
+@@ -2338,6 +2487,64 @@ module murten_rob_tb;
+                          rate_busy_seen, rate_high_seen, value[0], offset));
+         if (value[0]) switch_rate(0);
+       end
++
++      // a core reset of 20 sys_clk cycles after rate_busy rose for a switch
++      // to mac_clk, before the select changes, does not cut the switch short
++      switch_rate(1);
++      wait_drained();
++      begin
++        bit early_high = 0;
++        int waited = 0;
++        fork
++          ring_access(WRITE, CLOCK_SELECT, 0, status, data);
++          begin
++            while (!rate_busy_seen && waited < 4000) begin
++              @(step_done);
++              waited++;
++            end
++            if (!rate_busy_seen) begin
++              fail("rate_busy did not rise after a CLOCK_SELECT write");
++              conclude();
++            end
++            if (ring_answered) fail("the CLOCK_SELECT write was answered before the core reset");
++            track_low = 0;
++            fork
++              begin
++                core_reset_step = cycle;
++                core_reset_flushed = 0;
++                reset_complained = 0;
++                pin_core_rst_n = 0;
++                ->pins_changed;
++                repeat (20) @(posedge sys_clk);
++                pin_core_rst_n = 1;
++                ->pins_changed;
++                core_reset_step = -1;
++              end
++              begin
++                bit early_fall = 0;
++                waited = 0;
++                while ((rate_busy_seen || !core_on_mac()) && waited < 4000) begin
++                  @(step_done);
++                  waited++;
++                  if (rate_high_seen && !core_on_mac() && !early_high) begin
++                    early_high = 1;
++                    fail("rate_high is 1 while core_clk does not run from mac_clk, after a core reset in a switch");
++                  end
++                  if (!rate_busy_seen && !core_on_mac() && !early_fall) begin
++                    early_fall = 1;
++                    fail("rate_busy fell while core_clk does not run from mac_clk, after a core reset in a switch");
++                  end
++                end
++                if (rate_busy_seen || !core_on_mac()) fail("the switch to mac_clk did not complete after a core reset in it");
++              end
++            join
++          end
++        join
++        if (status != 0) fail($sformatf("CLOCK_SELECT write across a core reset gave status %0d", status));
++        wait_steps(4);
++        if (!rate_high_seen) fail("rate_high is 0 after a core reset in a switch to mac_clk");
++        expect_register(CLOCK_STATUS, 32'h1, 32'h1F);
++      end
+     endtask
+ 
+     // design-review races
+diff --git a/tb/rob_model.sv b/tb/rob_model.sv
+index 79aa2ae..cd7bd60 100644
+--- a/tb/rob_model.sv
++++ b/tb/rob_model.sv
+@@ -138,7 +138,7 @@ package rob_model_pkg;
+     int              matched [];
+     export_request_t export_requests [$];
+     int              exports_matched;
+-    int              merge_limit;
++    int              merge_choices [$];
+     int              writes_applied [$];
+ 
+     int          run_count;
+@@ -183,7 +183,7 @@ package rob_model_pkg;
+       end
+       export_requests.delete();
+       exports_matched = observed.exports.size();
+-      merge_limit = 0;
++      merge_choices.delete();
+       writes_applied.delete();
+       run_count = 0;
+       run_not_before = 0;
+@@ -220,7 +220,7 @@ package rob_model_pkg;
+       copy.matched = matched;
+       copy.export_requests = export_requests;
+       copy.exports_matched = exports_matched;
+-      copy.merge_limit = merge_limit;
++      copy.merge_choices = merge_choices;
+       copy.writes_applied = writes_applied;
+       return copy;
+     endfunction
+@@ -586,41 +586,9 @@ package rob_model_pkg;
+       return 1;
+     endfunction
+ 
+-    // matches the next export seen at the port with the oldest request of its
+-    // session and returns 0 on a mismatch, 1 while nothing more can be matched
+-    // and 2 once it has matched, with merge_limit set to the number of later
+-    // requests of the session that the export may have merged
+-    function int match_export(longint now, link_word flying [$]);
+-      seen_export_t    seen;
+-      export_request_t request;
+-      bit [1023:0]     shown;
+-      int              found = -1;
+-      if (exports_matched >= observed.exports.size()) return 1;
+-      seen = observed.exports[exports_matched];
+-      foreach (export_requests[i])
+-        if (export_requests[i].session == seen.session) begin
+-          found = i;
+-          break;
+-        end
+-      if (found < 0) begin
+-        if (now - seen.start > 96) begin
+-          complaint = $sformatf("export of session %0d at edge %0d was not requested", seen.session, seen.start);
+-          return 0;
+-        end
+-        return 1;
+-      end
+-      for (int i = 0; i < found; i++)
+-        if (!export_requests[i].optional) begin
+-          complaint = $sformatf("export of session %0d at edge %0d came ahead of the request for session %0d",
+-                                seen.session, seen.start, export_requests[i].session);
+-          return 0;
+-        end
+-      request = export_requests[found];
+-      if (request.requested >= seen.start) begin
+-        complaint = $sformatf("export of session %0d at edge %0d started before its request, transferred at edge %0d",
+-                              seen.session, seen.start, request.requested);
+-        return 0;
+-      end
++    // whether an export is what the request at that position asks for
++    function bit shows_request(seen_export_t seen, int position, link_word flying [$]);
++      export_request_t request = export_requests[position];
+       foreach (flying[i]) begin
+         if (flying[i].answered || lookup(flying[i].key()) != seen.session) continue;
+         if (flying[i].bar() || distance(flying[i].sn(), window_start[seen.session]) >= 1024) request.moved = 1;
+@@ -634,7 +602,6 @@ package rob_model_pkg;
+       for (int k = 0; k < 16; k++) begin
+         bit [63:0] unexpected = seen.rows[k] & ~request.snapshot[64 * k +: 64] & ~request.later[64 * k +: 64];
+         bit [63:0] missing = ~seen.rows[k] & request.snapshot[64 * k +: 64];
+-        shown[64 * k +: 64] = seen.rows[k];
+         if (unexpected != 0) begin
+           int i = $countones((unexpected & -unexpected) - 64'd1);
+           complaint = $sformatf("export of session %0d at edge %0d: beat %0d bit %0d (sn %0d) is set but not received",
+@@ -648,17 +615,60 @@ package rob_model_pkg;
+           return 0;
+         end
+       end
++      return 1;
++    endfunction
++
++    // matches the next export seen at the port with the oldest request of its
++    // session and returns 0 on a mismatch, 1 while nothing more can be matched
++    // and 2 once it has matched, with merge_choices holding every number of
++    // later requests of the session that the export may have merged
++    function int match_export(longint now, link_word flying [$]);
++      seen_export_t seen;
++      string        first_complaint = "";
++      int           merged = 0;
++      int           found = -1;
++      if (exports_matched >= observed.exports.size()) return 1;
++      seen = observed.exports[exports_matched];
++      foreach (export_requests[i])
++        if (export_requests[i].session == seen.session) begin
++          found = i;
++          break;
++        end
++      if (found < 0) begin
++        if (now - seen.start > 96) begin
++          complaint = $sformatf("export of session %0d at edge %0d was not requested", seen.session, seen.start);
++          return 0;
++        end
++        return 1;
++      end
++      for (int i = 0; i < found; i++)
++        if (!export_requests[i].optional) begin
++          complaint = $sformatf("export of session %0d at edge %0d came ahead of the request for session %0d",
++                                seen.session, seen.start, export_requests[i].session);
++          return 0;
++        end
++      if (export_requests[found].requested >= seen.start) begin
++        complaint = $sformatf("export of session %0d at edge %0d started before its request, transferred at edge %0d",
++                              seen.session, seen.start, export_requests[found].requested);
++        return 0;
++      end
+ 
+       // A later request of the session can have been merged only if its word
+-      // was transferred before the first beat, and then the export shows that
+-      // word's update and every one before it, unless the window has moved
+-      // since the first request. Merged requests are the oldest ones.
+-      merge_limit = 0;
++      // was transferred before the first beat. The export then shows what
++      // the last merged request asks for, window start included. Merged
++      // requests are the oldest ones.
++      merge_choices.delete();
++      if (shows_request(seen, found, flying)) merge_choices.push_back(0);
++      first_complaint = complaint;
+       for (int i = found + 1; i < export_requests.size(); i++) begin
+         if (export_requests[i].session != seen.session) continue;
+         if (!export_requests[i].optional || export_requests[i].requested >= seen.start) break;
+-        if (!request.moved && export_requests[i].ssn == request.ssn && (export_requests[i].snapshot & ~shown) != 0) break;
+-        merge_limit++;
++        merged++;
++        if (shows_request(seen, i, flying)) merge_choices.push_back(merged);
++      end
++      if (merge_choices.size() == 0) begin
++        complaint = first_complaint;
++        return 0;
+       end
+ 
+       // optional requests of other sessions ahead of it were merged, because
+@@ -1020,10 +1030,10 @@ package rob_model_pkg;
+             survivors.push_back(model);
+           end else begin
+             int session = observed.exports[model.exports_matched - 1].session;
+-            int choices = model.merge_limit;
+-            for (int k = 0; k <= choices; k++) begin
+-              rob_model way = k == choices ? model : model.clone();
+-              way.resolve_merge(session, k);
++            int choices [$] = model.merge_choices;
++            foreach (choices[k]) begin
++              rob_model way = k == choices.size() - 1 ? model : model.clone();
++              way.resolve_merge(session, choices[k]);
+               open.push_back(way);
+             end
+           end
+diff --git a/tb/switch_tb.sv b/tb/switch_tb.sv
+index 9842404..13f2ad1 100644
+--- a/tb/switch_tb.sv
++++ b/tb/switch_tb.sv
+@@ -32,6 +32,10 @@ module switch_tb;
+   localparam int PHASE_BINS = 4096;
+   localparam int PHASE_MARGIN_PS = 5;
+ 
++  // system PLL start times of the write-back sweep, in ns
++  localparam realtime PLL_START_STEP = 0.5;
++  localparam int PLL_PHASES = 4;
++
+ `ifdef NETLIST
+   // The routed tree delays every register clock by a few hundred ps, so the
+   // link partners sample and drive late in the cycle, and the ring master in
+@@ -71,11 +75,19 @@ module switch_tb;
+     end
+   end
+ 
++  // a PLL start set ahead in sys_start_time gives the first rising edge at
++  // exactly that time
++  realtime sys_start_time;
++
+   initial begin
+     sys_clk = 0;
+     sys_running = 1;
+     #0.3;
+     forever begin
++      if (sys_start_time > $realtime) begin
++        #(sys_start_time - $realtime);
++        sys_running = 1;
++      end
+       sys_clk = sys_running;
+       #1.25;
+       sys_clk = 0;
+@@ -218,6 +230,7 @@ module switch_tb;
+   int      min_low_ps;
+   int      short_pulses;
+   longint  core_edges;
++  int      trial_min_ps;
+ 
+   initial begin
+     last_edge_value = 1'bx;
+@@ -235,6 +248,7 @@ module switch_tb;
+       end else begin
+         if (phase_ps < min_high_ps) min_high_ps = phase_ps;
+       end
++      if (phase_ps < trial_min_ps) trial_min_ps = phase_ps;
+       if (phase_ps < PULSE_LIMIT_PS) begin
+         short_pulses++;
+ `ifndef NETLIST
+@@ -317,6 +331,37 @@ module switch_tb;
+   always @(`GATED_FLOP_CLOCK) take_probe_edge(2, `GATED_FLOP_CLOCK);
+ `endif
+ 
++`ifndef NETLIST
++  // The mux's own gate enables are probed, because CLOCK_STATUS samples them
++  // on ring_clk and cannot show an overlap of a few ns.
++  logic [2:0] gate_enable;
++  realtime    overlap_time;
++  int         overlaps;
++  int         overlap_ps;
++  int         trial_overlap_ps;
++
++  assign gate_enable = {dut.u_clock_control.u_core_mux.scan_enable, dut.u_clock_control.u_core_mux.sys_enable,
++                        dut.u_clock_control.u_core_mux.mac_enable};
++
++  always @(gate_enable) begin
++    int high;
++    high = 0;
++    for (int i = 0; i < 3; i++)
++      if (gate_enable[i] === 1'b1) high++;
++    if (high > 1 && overlap_time < 0.0) begin
++      overlaps++;
++      overlap_time = $realtime;
++      fail($sformatf("clock mux gate enables %b (scan, sys, mac) high together", gate_enable));
++    end else if (high < 2 && overlap_time >= 0.0) begin
++      overlap_ps = $rtoi(($realtime - overlap_time) * 1000.0 + 0.5);
++      if (overlap_ps > trial_overlap_ps) trial_overlap_ps = overlap_ps;
++      overlap_time = -1.0;
++    end
++  end
++
++  initial overlap_time = -1.0;
++`endif
++
+   // which source gave each rising edge of core_clk
+   realtime mac_rise_time;
+   realtime sys_rise_time;
+@@ -389,6 +434,9 @@ module switch_tb;
+   int          rate_pause;
+   bit          in_core_reset;
+   bit          monitor_on;
++  bit          quiet_switches;
++  bit          target_free;
++  int          other_edges;
+   bit          current_low;
+   int          switches_stuck;
+   longint      reset_cycle;
+@@ -665,17 +713,26 @@ module switch_tb;
+ 
+     if (busy_seen && !busy_before) begin
+       new_edges = 0;
++      other_edges = 0;
+       busy_cycles = 0;
+     end
+     if (busy_seen) begin
+       busy_cycles++;
+       if (source == (target_low ? SOURCE_SYS : SOURCE_MAC) && busy_cycles > 1) new_edges++;
++      else if (busy_cycles > 1) other_edges++;
+     end
+     if (!busy_seen && busy_before) begin
+       switches_done++;
+-      window = high_seen ? STEADY_MAC : STEADY_SYS;
+-      $display("NOTE %0.3f ns: rate_busy fell after %0d cycles, %0d of them on the new clock, rate_high %b", $realtime,
+-               busy_cycles, new_edges, high_seen);
++      // a free target is the rate that the switch ended on, and its phases
++      // stay in the switch's window
++      if (target_free && high_seen == target_low) begin
++        target_low = !high_seen;
++        new_edges = other_edges;
++      end
++      if (!target_free) window = high_seen ? STEADY_MAC : STEADY_SYS;
++      if (!quiet_switches)
++        $display("NOTE %0.3f ns: rate_busy fell after %0d cycles, %0d of them on the new clock, rate_high %b", $realtime,
++                 busy_cycles, new_edges, high_seen);
+       if (new_edges < rate_pause)
+         fail($sformatf("rate_busy held for %0d cycles of the new clock, fewer than RATE_PAUSE %0d", new_edges, rate_pause));
+       if (high_seen == target_low) fail($sformatf("rate_high is %b after a switch to %s", high_seen, target_low ? "sys_clk" : "mac_clk"));
+@@ -953,6 +1010,47 @@ module switch_tb;
+     for (int l = 0; l < 3; l++) traffic_on[l] = traffic[l];
+   endtask
+ 
++`ifndef NETLIST
++  // Select 1 with the system PLL stopped, then write back select 0 with the
++  // PLL's first edge start_offset from the ring_clk edge that takes the write's
++  // data word.
++  task automatic write_back_trial(input bit start_pll, input realtime start_offset, output realtime response_delay);
++    int      mark;
++    longint  edge_mark;
++    realtime data_edge;
++
++    trial_min_ps = 1 << 30;
++    trial_overlap_ps = 0;
++    sys_running = 0;
++    #20;
++    target_low = 1;
++    window = TO_SYS;
++    write_register(CLOCK_SELECT, 32'd1);
++    expect_register(CLOCK_STATUS, 32'h8, 32'h1F, 2'd0);
++    if (rate_busy !== 1'b1) fail("rate_busy is not high while the selected PLL is stopped");
++    edge_mark = core_edges;
++
++    // A PLL that starts before the write-back can finish the switch to
++    // sys_clk first, and the write-back then makes a switch of its own.
++    mark = switches_done;
++    target_low = 0;
++    target_free = start_pll;
++    window = TO_MAC;
++    @(ring_stepped);
++    if (core_edges != edge_mark) fail("core_clk still runs after a switch to the stopped sys_clk");
++
++    // the header goes out at the next ring step and the data word at the one
++    // after, so the node takes the data word three ring_clk edges from now
++    data_edge = $realtime - RING_STEP + 30.0;
++    if (start_pll) sys_start_time = data_edge + start_offset;
++    write_register(CLOCK_SELECT, 32'd0);
++    response_delay = $realtime - data_edge;
++    wait_switch(mark, 2000);
++    expect_register(CLOCK_STATUS, 32'h1, 32'h1F, 2'd0);
++    target_free = 0;
++  endtask
++`endif
++
+   task automatic power_up();
+     core_rst_n = 0;
+     ring_rst_n = 0;
+@@ -991,8 +1089,8 @@ module switch_tb;
+ 
+     fork
+       begin
+-        #400000;
+-        fail("watchdog: the run is still going after 400 us");
++        #1000000;
++        fail("watchdog: the run is still going after 1 ms");
+         finished = 1;
+       end
+     join_none
+@@ -1110,6 +1208,45 @@ module switch_tb;
+     switch_rate(0);
+     wait_cycles(200);
+     drain("at the end");
++
++`ifndef NETLIST
++    // CLOCK_SELECT written back while the system PLL starts
++    begin
++      realtime response_delay;
++      realtime offset;
++      realtime delay;
++      int      steps;
++      int      overlap_mark;
++      int      failed;
++      int      sweep_min_ps;
++      int      sweep_overlap_ps;
++
++      write_register(RATE_PAUSE, 32'd4);
++      quiet_switches = 1;
++      write_back_trial(0, 0.0, response_delay);
++      $display("NOTE write-back response %0.3f ns after the ring_clk edge of its data word", response_delay);
++      steps = $rtoi((response_delay + 20.0) / PLL_START_STEP);
++      failed = 0;
++      sweep_min_ps = 1 << 30;
++      sweep_overlap_ps = 0;
++      for (int phase = 0; phase < PLL_PHASES; phase++)
++        for (int step = 0; step <= steps; step++) begin
++          offset = -10.0 + PLL_START_STEP * step + PLL_START_STEP * phase / PLL_PHASES;
++          overlap_mark = overlaps;
++          write_back_trial(1, offset, delay);
++          if (trial_min_ps < sweep_min_ps) sweep_min_ps = trial_min_ps;
++          if (trial_overlap_ps > sweep_overlap_ps) sweep_overlap_ps = trial_overlap_ps;
++          if (overlaps != overlap_mark || trial_min_ps < PULSE_LIMIT_PS) begin
++            failed++;
++            $display("NOTE write-back with the system PLL starting %0.3f ns from its data word: gate enables overlap %0d ps, shortest core_clk phase %0d ps",
++                     offset, trial_overlap_ps, trial_min_ps);
++          end
++        end
++      $display("NOTE write-back sweep of the system PLL start from -10.000 to %0.3f ns, %0d trials: %0d failed, longest gate enable overlap %0d ps, shortest core_clk phase %0d ps",
++               offset, PLL_PHASES * (steps + 1), failed, sweep_overlap_ps, sweep_min_ps);
++      quiet_switches = 0;
++    end
++`endif
+     finished = 1;
+   end
+ 
