@@ -96,9 +96,10 @@ Clocks
      - used only with test_mode at 1
 
 The block switches between mac_clk and sys_clk itself, with a glitch-free mux
-that keeps each core_clk pulse at 555 ps or longer. That figure assumes a 50%
-duty cycle at the mac_clk pin, since 555 ps is half of its period. No port is
-on a divided clock.
+that adds no phase shorter than those of the clock it passes. mac_clk's
+phases are 555 ps at a 50% duty cycle at its pin, half of its period, and
+reach the registers less the duty-cycle distortion of the path (see Rate
+switch). No port is on a divided clock.
 
 The block presents at most 420 ps of insertion delay from either PLL pin to
 every sink, with at most 80 ps of skew, in both modes. The clock trees of the
@@ -189,8 +190,9 @@ the mux to start core_clk and the shortest core reset of 8 core_clk cycles.
        are cleared, so descriptors waiting in the reorder rings are
        discarded. The
        ready and valid outputs fall as the reset is asserted, without waiting
-       for a clock edge. The clock select and the running clock are kept. The
-       ring keeps running, and requests to core registers return status 1.
+       for a clock edge. The clock select is kept. A rate switch in progress
+       completes, and otherwise the running clock is kept. The ring keeps
+       running, and requests to core registers return status 1.
    * - ring_rst_n alone
      - the ring node forgets a partial packet and keeps CLOCK_SELECT. The
        core keeps running on its configuration.
@@ -371,8 +373,11 @@ sign-off's view of the block in these ways:
 If CLOCK_STATUS still reads 0 in bits [2:0] and 1 in bit 3 about 1 us after the
 response, the new PLL has not started. Write the old value back to
 CLOCK_SELECT. The block then restarts on the old clock without a new drain and
-completes the switch there. A PLL that stops while it is the running clock can
-only be recovered by a power-up reset.
+completes the switch there. A PLL whose output stops low while it is the
+running clock can only be recovered by a power-up reset. The gates of the mux
+are latches that follow their enable only while their clock is low, so an
+output that stops high keeps its gate passing 1 and core_clk high through the
+power-up reset, and no core_clk edge follows until that PLL runs again.
 
 Link partners and port timing
 -----------------------------
@@ -380,9 +385,10 @@ Link partners and port timing
 Each link is a valid/ready port. valid, once high, stays high with the same
 data until the transfer, and ready does not depend on valid in the same cycle.
 Each transferred word gets one verdict pulse, in transfer order. Without
-contention the partner samples it at the sixth edge after the transfer, and it
-never comes later than the eighth. The verdict has no backpressure, so the
-partner must take a pulse in any cycle.
+contention the partner samples it at the sixth edge after the transfer and
+never later than the eighth. Under contention it can come later, up to the
+bound derived in the Murten-ROB interface, Verdicts. The verdict has no
+backpressure, so the partner must take a pulse in any cycle.
 
 All verdicts have been sent and ready is low on all links before rate_busy
 rises. In mode low only link 0 is served, and links 1 and 2 keep ready low.
@@ -444,8 +450,10 @@ Configuration ring
 The ring master must keep at most one request outstanding. The block answers
 requests for node id RING_NODE_ID (6'h05 unless set otherwise at build time)
 and forwards all other packets two ring_clk cycles later. Its response leaves
-within 64 ring_clk cycles of the request's data word. While the core is in
-reset, requests to core registers return status 1 and have no effect.
+within 64 ring_clk cycles of the request's data word, except while a
+CLOCK_SELECT or SESSION write waits for the core (Murten-ROB interface,
+Configuration ring). While the core is in reset or core_clk is stopped,
+requests to core registers return status 1 and have no effect.
 
 Scan
 ----

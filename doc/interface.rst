@@ -161,8 +161,18 @@ link\ *l*\ _verdict_valid with the code on link\ *l*\ _verdict. A link's
 verdicts come in the order of its transfers. Without contention (the word is
 alone on the link's ingress path and no internal operation or other link is
 served ahead of it) the verdict strobe is driven after the fifth edge that
-follows the transfer edge, so the link samples it at the sixth. It is never
-sampled later than the eighth edge.
+follows the transfer edge, so the link samples it at the sixth, and never
+later than the eighth.
+
+Under contention a word waits in its link's three-entry skid buffer behind at
+most two earlier words, and the round-robin arbiter grants a requesting link
+at least once in every four slots (three links and the internal requester).
+The word's own grant, the third of its link counted from the edge before the
+transfer, thus comes within 12 slots, at most 9 cycles later than without
+contention, and the verdict is sampled at the 15th edge at the latest. Each
+pending-clear write and each export bubble in that time adds one edge. A
+session operation is admitted only while no transferred word waits, so it
+delays no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +239,19 @@ Timeouts
 A hole is an empty head slot with at least one stored descriptor behind it.
 The timeout wheel counts ticks of one microsecond (TICK_RELOAD_HIGH or
 TICK_RELOAD_LOW core_clk cycles, by rate). A hole that persists is skipped
-between HOLE_TIMEOUT and HOLE_TIMEOUT + 1 ticks after it appears, plus at most
-64 cycles: the head moves to the first stored descriptor, skipping the empty
-slots, and the run there is released. A HOLE_TIMEOUT of 0 disables timeouts.
+between HOLE_TIMEOUT and HOLE_TIMEOUT + 1 ticks after it appears, plus an
+allowance. The head then moves to the first stored descriptor, skipping the
+empty slots, and the run there is released. A HOLE_TIMEOUT of 0 disables
+timeouts.
+
+The allowance is 64 cycles for one skip. Skips that fall due on one tick are
+granted one after another, and under full load the internal requester gets
+one arbiter slot in four, so each further skip adds at most 4 cycles. With
+every session's hole due on one tick the allowance is
+64 + 4 x (NUM_SESSIONS - 1) cycles (156, 188 and 220 at 24, 32 and 40
+sessions), and a skip waits beyond it while the descriptor path is full,
+because an internal operation is admitted only while a command credit is
+free.
 
 A tick is TICK_RELOAD_HIGH or TICK_RELOAD_LOW cycles of core_clk, one
 microsecond at the reset values, and a reload of 0 counts as 1. The tick
@@ -242,21 +262,22 @@ starts.
 
 HOLE_TIMEOUT is 12 bits wide from release 1.2 (8 bits in releases 1.0 and
 1.1). The latest skip at the widest setting is 4,096 ticks of 65,535 cycles
-plus 64 cycles, 298.3 ms at rate high and 671.1 ms at rate low. A host that
-follows the 100 ms reorder timeout of common Wi-Fi stacks sets both reloads
-to the same tick length, for example 4,095 ticks with TICK_RELOAD_HIGH at
-21,978 and TICK_RELOAD_LOW at 9,768 (24.42 us at either rate). Software tells
-1.2 from 1.1 by writing 0xFFF to HOLE_TIMEOUT, which reads back 0xFFF on 1.2
-and 0xFF on 1.1, since RING_ID is the same.
+plus the allowance, 298.3 ms at rate high and 671.1 ms at rate low. A host
+that follows the 100 ms reorder timeout of common Wi-Fi stacks sets both
+reloads to the same tick length, for example 4,095 ticks with
+TICK_RELOAD_HIGH at 21,978 and TICK_RELOAD_LOW at 9,768 (24.42 us at either
+rate). Software tells 1.2 from 1.1 by writing 0xFFF to HOLE_TIMEOUT, which
+reads back 0xFFF on 1.2 and 0xFF on 1.1, since RING_ID is the same.
 
 A hole appears with the operation on its session (an MPDU of any verdict, a
 BlockAck request, a skip, an open or a close) that leaves a stored
 descriptor behind an empty head, while the head differs from the one that
 the session's count was started for or no count runs. The count then starts
 from the value of HOLE_TIMEOUT at that operation. Later operations that leave
-the same head with a hole keep the count running, and an operation that
-leaves no hole stops it. The cases below are stated for release 1.2 and hold
-for 1.1 with its 8-bit field.
+the same head with a hole keep the count running, and every tick counts
+whatever the traffic on the session. An operation that leaves no hole stops
+it. The cases below are stated for release 1.2 and hold for 1.1 with its
+8-bit field.
 
 .. list-table::
    :header-rows: 1
@@ -318,19 +339,21 @@ carries one or two descriptors of one session.
    * - rel_tlast
      - 1 on the last beat of a run
 
-A run is the set of descriptors released by one head move. Its beats are
-consecutive on the port, and runs of different sessions never interleave
-within a run. Between sessions the order of runs is free. Within a session,
-descriptors come out in sequence order and each accepted descriptor exactly
-once. rel_tvalid, once high, stays high with the same beat until rel_tready.
+The descriptors that one operation (an MPDU, a BlockAck request, a skip or a
+close) releases form one run. No beat of another run comes between its beats,
+and rel_tvalid may be low between them. Between sessions the order of runs is
+free. Within a session, descriptors come out in sequence order and each
+accepted descriptor exactly once. rel_tvalid, once high, stays high with the
+same beat until rel_tready.
 
 Bitmap port
 -----------
 
 An export sends the session's 1024-bit scoreboard in 16 beats, one per cycle
 with bm_valid high for 16 consecutive cycles. Beat ``k`` (0 to 15) carries in
-bm_data bit ``i`` whether ``ws + 64k + i`` is in ``R``. bm_session and bm_ssn
-(the window start) are the same on every beat, and bm_last marks beat 15.
+bm_data bit ``i`` whether ``ws + 64k + i`` is in ``R``. bm_ssn is the window
+start after the word of the latest request that the export answers.
+bm_session and bm_ssn are the same on every beat, and bm_last marks beat 15.
 
 An export is requested by a word with the export flag, after that word's own
 update. One export request per session is held, so a second request for a
@@ -363,10 +386,17 @@ ring master keeps at most one request outstanding on the ring.
 
 The node forwards every packet that is not a request for its id, unchanged,
 two ring_clk cycles later. It replaces a request for its id by a response
-packet with the same tag and address; the data word holds the read data (for
-a write, the data that was written). The response leaves within 64 ring_clk
-cycles of the request's data word. A request to a core register while the core
-is in reset gets status 1 and has no effect.
+packet with node id RING_NODE_ID and the same tag and address. The data word
+holds the read data (for a write, the data that was written). The response
+goes out in the first two consecutive cycles in which no word passes, so
+passing packets delay it.
+
+The response leaves within 64 ring_clk cycles of the request's data word,
+except while a write waits. A CLOCK_SELECT change waits for its drain, which
+waits for rel_tready, and a SESSION write waits for room in the descriptor
+path and for the end of a rate switch pause. A request to a core register
+while the core is in reset or core_clk is stopped gets status 1 and has no
+effect.
 
 Register map
 ------------
@@ -395,7 +425,8 @@ Register map
      - RO
      - 1
      - [0] mac_clk gate enable, [1] sys_clk gate enable, [2] scan_clk gate
-       enable, [3] switch unfinished, [4] core in reset
+       enable, [3] switch unfinished (clears two to three ring_clk edges
+       after rate_busy falls), [4] core in reset
    * - 0x010
      - RATE_PAUSE
      - RW
@@ -421,7 +452,8 @@ Register map
      - SESSION[s]
      - RW
      - 0
-     - [15:0] key, [27:16] ssn, [31] enable
+     - [15:0] key, [27:16] ssn, [31] enable. Bits [30:28] are ignored and
+       read 0.
    * - 0x200 + s
      - SESSION_STATE[s]
      - RO
@@ -433,13 +465,15 @@ status 0, and its response carries the data word as written. Addresses 0x000
 to 0x002 are ring-domain registers and answer in any core
 state. The others are core registers. An address that is not listed, or a
 session index at or above NUM_SESSIONS, gets status 2. Writes to RO registers
-get status 2 and change nothing.
+get status 2 and change nothing. Status 2 is given in any core state.
 
 A write to SESSION[s] with enable 1 opens the session: if it was enabled it is
 first closed, then ``ws`` and ``h`` are loaded with ssn, ``R`` is emptied, and
-the key is enabled. A write with enable 0 closes it: the key is disabled and
-every stored descriptor is released in sequence order. A read returns the key
-and enable last written and the ssn field as written.
+the key is enabled. A write with enable 0 closes it. The key is disabled and
+every stored descriptor is released in sequence order, while ``ws`` and ``h``
+stay as they were, so SESSION_STATE reads them with enable 0. A read of
+SESSION returns the key and enable last written and the ssn field as
+written. Software must not enable two sessions with the same key.
 
 Collisions and ordering
 -----------------------
@@ -467,6 +501,11 @@ Collisions and ordering
        update entirely or not at all. A window move of that session during
        the export leaves the remaining rows free but never sets a bit for a
        sequence number that is not in ``R``.
+   * - export against a SESSION write
+     - a close leaves ``R`` as it was, so an export requested before it
+       follows the rules above. An export requested before an open of its
+       session is still sent, with its window start and bits free, except
+       that it never sets a bit for a sequence number that was not in ``R``.
    * - ring write against traffic
      - a SESSION write holds every link's ready low, waits until the words
        already transferred have their verdicts, applies the open or close, and
@@ -489,9 +528,18 @@ lets an export that has started finish and a release beat that is valid be
 taken, starts no new beat, raises rate_busy and acknowledges. The select then
 changes, the clock mux stops the old clock and starts the new one. After the
 new clock runs, the core keeps the pause for RATE_PAUSE cycles, drops
-rate_busy and sets rate_high to the new rate. No core_clk pulse, high or low,
-is shorter than 555 ps at any time. The write's response is sent once the
-select has changed.
+rate_busy and sets rate_high to the new rate. The write's response is sent
+once the select has changed. A SESSION write that arrives during the pause
+waits and completes after it.
+
+The clock mux adds no phase shorter than those of the clock it passes, which
+for mac_clk are 555 ps at a 50% duty cycle at the pin, less the duty-cycle
+distortion of the path.
+
+A core reset does not cancel a rate switch in progress. The switch
+completes, and rate_busy stays high until core_clk runs from the newly
+selected clock. rate_high changes only as rate_busy falls, so while rate_busy
+is low rate_high is 1 exactly while core_clk runs from mac_clk.
 
 If the newly selected clock never starts, core_clk stays stopped with all
 three gate enables low (CLOCK_STATUS reads 0 in bits [2:0] and 1 in bit 3).
@@ -522,16 +570,20 @@ core_clk.
        queues. Every ready and valid output of a core_clk port goes low as
        the reset is asserted, without waiting for a clock edge, and stays
        low until the reset ends, so no transfer is taken while the core is
-       in reset. The clock select and the running clock are kept. The ring
-       node answers core registers with status 1.
+       in reset. The clock select is kept. A rate switch in progress is
+       not cancelled and completes (see Rate switch), and otherwise the
+       running clock is kept. The ring node answers core registers with
+       status 1.
    * - ring alone
      - the node drops ring_out_valid, forgets a partial packet, and keeps
        CLOCK_SELECT. The core keeps running on its configuration. A
        ring-to-core access in progress is neither lost from the core's
-       view nor repeated.
+       view nor repeated. A response that the reset cuts is not sent.
 
-After either reset ends, a port accepts a transfer, and the ring a request,
-from the first cycle in which its handshake allows it.
+After the release of core_rst_n, ready rises at the third core_clk edge, two
+edges for the synchronizer and one for the ready register. During a rate
+switch it rises once rate_busy has fallen. After a ring reset the node takes
+a request from the first cycle in which its handshake allows it.
 
 Scan
 ----

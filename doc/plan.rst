@@ -614,8 +614,9 @@ the synchronizers and the port flops below are reset synchronously.
    * - core alone
      - the synchronized reset opens all gates and clears sessions, the match
        table, core registers, queues and slot bits. The port ready and valid
-       flops clear at once. The clock select and the running clock are kept.
-       The ring node answers core registers with status 1 and keeps the ring
+       flops clear at once. The clock select is kept. A rate switch in
+       progress completes, and otherwise the running clock is kept. The
+       ring node answers core registers with status 1 and keeps the ring
        running.
    * - ring alone
      - the ring node stops, forgets a partial packet and keeps CLOCK_SELECT.
