@@ -183,7 +183,7 @@ the mux to start core_clk and the shortest core reset of 8 core_clk cycles.
      - effect
    * - both
      - power-up. The mux flops, CLOCK_SELECT and the mux synchronizers are
-       cleared, and core_clk restarts on mac_clk within four mac_clk cycles
+       cleared, and core_clk restarts on mac_clk within five mac_clk cycles
        of the first release.
    * - core_rst_n alone
      - sessions, the match table, the core registers, queues and slot bits
@@ -221,9 +221,9 @@ Software changes the rate through the ring. The procedure is:
    rate_high then shows the new rate.
 
 The link partners switch their own clocks while rate_busy is high. With
-RATE_PAUSE at its reset value of 64, rate_busy stayed high for 77 to 95
-core_clk cycles a switch in the switching simulation of the RTL
-(check-switching, run r23).
+RATE_PAUSE at its reset value of 64, rate_busy stayed high for 76 to 93
+core_clk cycles a switch, 66 or 67 of them on the new clock, in the switching
+simulation of the RTL (check-switching, run r35).
 
 The same switching cases run on the routed netlist, with the delays of the
 hand-off SDF at SS and at FF (``make check-switching-netlist``, run r24 for

@@ -11,7 +11,9 @@ Ports
 
 Every input port goes straight into a register and every output port comes
 straight from a register, except the clocks, the resets, test_mode and
-scan_en.
+scan_en. ring_in_valid also feeds the ring node's choice of a cycle for its
+response, since a response needs the cycle after the word in the input
+register to be free as well (Configuration ring).
 
 .. list-table::
    :header-rows: 1

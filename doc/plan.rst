@@ -610,7 +610,7 @@ the synchronizers and the port flops below are reset synchronously.
      - power-up reset. The clock mux flops, CLOCK_SELECT and the mux
        synchronizers are reset asynchronously, so all three gates are shut.
        When either reset is released, mac_clk starts through the normal
-       handover, within four mac_clk cycles.
+       handover, within five mac_clk cycles.
    * - core alone
      - the synchronized reset opens all gates and clears sessions, the match
        table, core registers, queues and slot bits. The port ready and valid
@@ -668,8 +668,11 @@ A ring write that changes CLOCK_SELECT starts a switch. The steps are:
    is out. It lets a started export finish and a valid release beat be taken,
    and starts no new beat.
 3. rate_switch raises rate_busy and acknowledges.
-4. The node changes the select. The old gate closes in the old clock, and the
-   new one opens in the new clock after it has seen the old one inactive.
+4. The node changes the select. The select synchronizer of the side that
+   loses it is cleared at once, so that side cannot open after the select has
+   left it, even if its PLL starts just then. The old gate closes in the old
+   clock, and the new one opens in the new clock after a third select stage,
+   once it has seen the old one inactive.
 5. Once the new clock runs, rate_switch keeps the pause for RATE_PAUSE cycles,
    then drops rate_busy and sets rate_high to the new rate.
 
