@@ -1,24 +1,23 @@
 diff --git a/tb/murten_rob_tb.sv b/tb/murten_rob_tb.sv
-index 1808def..4da21b7 100644
+index 1808def..ffb38b2 100644
 --- a/tb/murten_rob_tb.sv
 +++ b/tb/murten_rob_tb.sv
-@@ -120,6 +120,15 @@ module murten_rob_tb;
+@@ -120,6 +120,14 @@ module murten_rob_tb;
    always @(sys_clk)
      if (track_low) track_clk = sys_clk;
  
-+  // edges of the clock that reaches the core, to tell which source runs
-+  real core_edge_ns = -100.0;
-+  real core_period_ns = 100.0;
++  // last rising edge of each source
++  real mac_rise_ns = -1.0;
++  real sys_rise_ns = -1.0;
 +
-+  always @(posedge dut.core_clk) begin
-+    core_period_ns = $realtime - core_edge_ns;
-+    core_edge_ns = $realtime;
-+  end
++  always @(posedge mac_clk) mac_rise_ns = $realtime;
++
++  always @(posedge sys_clk) sys_rise_ns = $realtime;
 +
    initial begin
      mac_clk = 0;
      sys_clk = 0;
-@@ -264,7 +273,7 @@ module murten_rob_tb;
+@@ -264,7 +272,7 @@ module murten_rob_tb;
      bit [1:0] last_write_status;
  
      // ring, kind 0 and 1 for the header and data of a request, 2 and 3 for a packet
@@ -27,7 +26,7 @@ index 1808def..4da21b7 100644
      typedef struct {
        bit [31:0] word;
        int        kind;
-@@ -655,7 +664,11 @@ module murten_rob_tb;
+@@ -655,7 +663,11 @@ module murten_rob_tb;
            ring_partial = 0;
          end
        end
@@ -40,7 +39,7 @@ index 1808def..4da21b7 100644
          ring_item_t item = ring_send.pop_front();
          pin_ring_valid = 1;
          pin_ring_data = item.word;
-@@ -676,7 +689,7 @@ module murten_rob_tb;
+@@ -676,7 +688,7 @@ module murten_rob_tb;
      endtask
  
      task ring_access(input int kind, input bit [11:0] address, input bit [31:0] value,
@@ -49,7 +48,7 @@ index 1808def..4da21b7 100644
        while (ring_waiting) @(ring_step_done);
        ring_tag++;
        ring_waiting = 1;
-@@ -687,7 +700,7 @@ module murten_rob_tb;
+@@ -687,7 +699,7 @@ module murten_rob_tb;
        ring_send.push_back('{{kind[1:0], NODE, 2'b00, ring_tag, address}, 0});
        ring_send.push_back('{value, 1});
        while (ring_data_sent < 0 && !ring_aborted) @(ring_step_done);
@@ -58,7 +57,7 @@ index 1808def..4da21b7 100644
        status = 2'd3;
        data = 0;
        if (ring_answered) begin
-@@ -697,7 +710,7 @@ module murten_rob_tb;
+@@ -697,7 +709,7 @@ module murten_rob_tb;
          if (kind == WRITE && status == 0 && data != value)
            fail($sformatf("write response to %h carries %h, not the data written %h", address, data, value));
        end else if (!ring_aborted) begin
@@ -67,7 +66,7 @@ index 1808def..4da21b7 100644
        end
        ring_waiting = 0;
      endtask
-@@ -740,11 +753,11 @@ module murten_rob_tb;
+@@ -740,11 +752,11 @@ module murten_rob_tb;
        if ((value & mask) != (want & mask)) fail($sformatf("register %h reads %h, expected %h", address, value & mask, want & mask));
      endtask
  
@@ -81,21 +80,7 @@ index 1808def..4da21b7 100644
          begin
            while (ring_data_sent < 0 && ring_waiting) @(ring_step_done);
            if (s < SESSIONS) tracker.write_start(s, value, cycle);
-@@ -936,6 +949,13 @@ module murten_rob_tb;
-       core_reset_step = -1;
-     endtask
- 
-+    // mac_clk runs at the core when the last two core_clk edges were a
-+    // mac_clk period apart and no edge has been missed since
-+    function bit core_on_mac();
-+      real limit = (mac_period + 2.5) / 2.0;
-+      return core_period_ns < limit && $realtime - core_edge_ns < limit;
-+    endfunction
-+
-     task switch_rate(bit low);
-       bit [1:0]  status;
-       bit [31:0] data;
-@@ -1279,6 +1299,16 @@ module murten_rob_tb;
+@@ -1279,6 +1291,16 @@ module murten_rob_tb;
          wait_drained();
          check_skip(creator, creator, 2, 20, $sformatf("hole of session %0d under traffic", s));
        end
@@ -112,7 +97,7 @@ index 1808def..4da21b7 100644
        write_register(HOLE_TIMEOUT, 0);
        write_register(TICK_RELOAD_HIGH, 900);
        close_all();
-@@ -1568,8 +1598,13 @@ module murten_rob_tb;
+@@ -1568,8 +1590,13 @@ module murten_rob_tb;
      // bitmap export
  
      task run_bitmap();
@@ -128,7 +113,7 @@ index 1808def..4da21b7 100644
  
        power_up();
        open_sessions(0, 15);
-@@ -1671,6 +1706,55 @@ module murten_rob_tb;
+@@ -1671,6 +1698,55 @@ module murten_rob_tb;
          void'(send(0, s, ws));
          wait_drained();
        end
@@ -184,7 +169,7 @@ index 1808def..4da21b7 100644
        close_all();
      endtask
  
-@@ -1881,6 +1965,39 @@ module murten_rob_tb;
+@@ -1881,6 +1957,39 @@ module murten_rob_tb;
          expect_register(CLOCK_STATUS, low ? 32'h2 : 32'h1, 32'h1F);
        end
        write_register(RATE_PAUSE, 64);
@@ -224,7 +209,7 @@ index 1808def..4da21b7 100644
        close_all();
      endtask
  
-@@ -1954,6 +2071,38 @@ module murten_rob_tb;
+@@ -1954,6 +2063,38 @@ module murten_rob_tb;
        wait_ring(8);
        if (forwards.size() > 0) fail($sformatf("%0d forwarded ring packets did not come back", forwards.size()));
  
@@ -263,7 +248,7 @@ index 1808def..4da21b7 100644
        // a session opened at 2500
        open_session(0, key_of(0), 2500);
        words.delete();
-@@ -2338,6 +2487,64 @@ module murten_rob_tb;
+@@ -2338,6 +2479,84 @@ module murten_rob_tb;
                           rate_busy_seen, rate_high_seen, value[0], offset));
          if (value[0]) switch_rate(0);
        end
@@ -273,7 +258,10 @@ index 1808def..4da21b7 100644
 +      switch_rate(1);
 +      wait_drained();
 +      begin
-+        bit early_high = 0;
++        bit busy = 1;
++        bit high = 0;
++        bit fell_on_mac = 0;
++        bit rose_on_mac = 0;
 +        int waited = 0;
 +        fork
 +          ring_access(WRITE, CLOCK_SELECT, 0, status, data);
@@ -288,6 +276,26 @@ index 1808def..4da21b7 100644
 +            end
 +            if (ring_answered) fail("the CLOCK_SELECT write was answered before the core reset");
 +            track_low = 0;
++
++            // the rate ports are core_clk registers, so each change falls on
++            // an edge of the running source; a change on a mac_clk edge that
++            // is also a sys_clk edge does not tell them apart and fails
++            fork
++              while (busy || !high) begin
++                real at;
++                bit  on_mac;
++                @(rate_busy or rate_high);
++                at = $realtime;
++                // a sys_clk edge of the same instant can come later in the time step
++                #0.001;
++                on_mac = mac_rise_ns == at && sys_rise_ns != at;
++                if (busy && !rate_busy) fell_on_mac = on_mac;
++                if (!high && rate_high) rose_on_mac = on_mac;
++                busy &= rate_busy;
++                high |= rate_high;
++              end
++            join_none
++
 +            fork
 +              begin
 +                core_reset_step = cycle;
@@ -301,21 +309,18 @@ index 1808def..4da21b7 100644
 +                core_reset_step = -1;
 +              end
 +              begin
-+                bit early_fall = 0;
 +                waited = 0;
-+                while ((rate_busy_seen || !core_on_mac()) && waited < 4000) begin
++                while ((busy || !high) && waited < 4000) begin
 +                  @(step_done);
 +                  waited++;
-+                  if (rate_high_seen && !core_on_mac() && !early_high) begin
-+                    early_high = 1;
-+                    fail("rate_high is 1 while core_clk does not run from mac_clk, after a core reset in a switch");
-+                  end
-+                  if (!rate_busy_seen && !core_on_mac() && !early_fall) begin
-+                    early_fall = 1;
-+                    fail("rate_busy fell while core_clk does not run from mac_clk, after a core reset in a switch");
-+                  end
 +                end
-+                if (rate_busy_seen || !core_on_mac()) fail("the switch to mac_clk did not complete after a core reset in it");
++                if (busy || !high) fail("the switch to mac_clk did not complete after a core reset in it");
++                else begin
++                  if (!fell_on_mac)
++                    fail("rate_busy fell on an edge that is not of mac_clk alone, after a core reset in a switch");
++                  if (!rose_on_mac)
++                    fail("rate_high rose on an edge that is not of mac_clk alone, after a core reset in a switch");
++                end
 +              end
 +            join
 +          end

@@ -21,8 +21,13 @@ reason = "Each source's active flag enters the other two clocks through two stag
 [[crossing]]
 scheme = "synchroniser"
 from = ["clock_select"]
-to = ["u_clock_control.u_mac_select_sync.stage1", "u_clock_control.u_sys_select_sync.stage1", "u_config_ring.u_select_sync.stage1"]
-reason = "CLOCK_SELECT is a ring register. The mux takes it through two stages in mac_clk and in sys_clk, and rate_switch through two stages in core_clk. test_mode, which also gates the select, is static."
+to = ["u_config_ring.u_select_sync.stage1"]
+reason = "CLOCK_SELECT is a ring register, which rate_switch takes through two stages in core_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["clock_select"]
+reason = "For each side of the mux, CLOCK_SELECT clears that side's three select stages at once when the select leaves it, and the side takes a new select through those stages in its own clock, like a reset synchronizer. test_mode and the power-up reset, which also gate the clear, are static or asynchronous resets."
 
 # ring and core
 [[crossing]]
@@ -68,6 +73,13 @@ from = ["ring_rst_n"]
 to = ["u_clock_control.u_ring_reset_sync.stage1", "u_clock_control.ring_reset_release"]
 modes = ["high", "low"]
 reason = "The ring reset asserts at once and is released through two stages in the ring clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_clock_control.u_power_up_reset_sync.stage1"]
+modes = ["high", "low"]
+reason = "The power-up reset, both resets together, asserts rate_switch's reset at once and is released through two stages in core_clk."
 
 [[crossing]]
 scheme = "other"
