@@ -34,6 +34,13 @@ new limits file, in a clone of that commit::
      - 65,119
      - 16,024
      - pass
+   * - the mended design (murten_rob at fcd2a74, synthesis of run r35)
+     - 59,353 (at most 72,000)
+     - 64,551
+     - 16,004
+     - pass
 
-Both runs are PARTIAL, since only the size check ran. The layout built from
-the patched copy has its own figure in its run record.
+The third row is the same check on the synthesized netlist of run r35,
+which builds the patched copy (1.2's change and the mends) with the flow of
+fcd2a74: ``signoff run signoff/murten_rob.toml --only size -D flow=...``,
+PASS, synth_cells=64551. Every run is PARTIAL, since only the size check ran.
