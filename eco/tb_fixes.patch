@@ -1,5 +1,5 @@
 diff --git a/tb/murten_rob_tb.sv b/tb/murten_rob_tb.sv
-index 1808def..ffb38b2 100644
+index 1808def..ac63665 100644
 --- a/tb/murten_rob_tb.sv
 +++ b/tb/murten_rob_tb.sv
 @@ -120,6 +120,14 @@ module murten_rob_tb;
@@ -26,6 +26,17 @@ index 1808def..ffb38b2 100644
      typedef struct {
        bit [31:0] word;
        int        kind;
+@@ -586,8 +594,8 @@ module murten_rob_tb;
+       if (tracker.timer_near(cycle + 1) || export_busy()) mark_busy(cycle + 1, cycle + 1);
+       classify(answered);
+ 
+-      // release port
+-      if (rel_hold && (rel_tvalid !== 1'b1 || rel_tdata !== hold_data || rel_tkeep !== hold_keep ||
++      // release port, whose held beat a core reset drops at once
++      if (rel_hold && core_reset_step < 0 && (rel_tvalid !== 1'b1 || rel_tdata !== hold_data || rel_tkeep !== hold_keep ||
+                        rel_tlast !== hold_last || rel_tid !== hold_id))
+         fail("release beat dropped or changed before rel_tready");
+       tready = choose_tready();
 @@ -655,7 +663,11 @@ module murten_rob_tb;
            ring_partial = 0;
          end
@@ -248,7 +259,7 @@ index 1808def..ffb38b2 100644
        // a session opened at 2500
        open_session(0, key_of(0), 2500);
        words.delete();
-@@ -2338,6 +2479,84 @@ module murten_rob_tb;
+@@ -2338,6 +2479,135 @@ module murten_rob_tb;
                           rate_busy_seen, rate_high_seen, value[0], offset));
          if (value[0]) switch_rate(0);
        end
@@ -330,9 +341,142 @@ index 1808def..ffb38b2 100644
 +        if (!rate_high_seen) fail("rate_high is 0 after a core reset in a switch to mac_clk");
 +        expect_register(CLOCK_STATUS, 32'h1, 32'h1F);
 +      end
++
++      // A switch to sys_clk is held in its drain by a release beat, and the
++      // ring reset joins the last nanosecond of a 10 ns core reset. This
++      // power-up of 1 ns is placed at each nanosecond of a ring_clk cycle. The
++      // switch goes with it, so rate_busy stays low and mac_clk runs on.
++      for (int offset = 0; offset < 10; offset++) begin
++        int waited = 0;
++        open_session(0, key_of(0), 12'd0);
++        rel_force_low = 1;
++        w = send(0, 0, 12'd0);
++        wait_answered(w);
++        fork
++          ring_access(WRITE, CLOCK_SELECT, 1, status, data);
++          begin
++            while (ready_seen[0] && waited < 2000) begin
++              @(step_done);
++              waited++;
++            end
++            if (ready_seen[0]) fail("link 0 ready did not fall after a CLOCK_SELECT write");
++            @(posedge ring_clk);
++            #(0.2 + offset);
++            core_reset_step = cycle;
++            core_reset_flushed = 0;
++            reset_complained = 0;
++            pin_core_rst_n = 0;
++            ->pins_changed;
++            #10;
++            if (trace) $display("TRACE %0d power-up of 1 ns, offset %0d", cycle + 1, offset);
++            ring_reset_at = ring_cycle;
++            ring_aborted = 1;
++            pin_ring_rst_n = 0;
++            ->pins_changed;
++            #1;
++            pin_core_rst_n = 1;
++            pin_ring_rst_n = 1;
++            ->pins_changed;
++            core_reset_step = -1;
++            rel_force_low = 0;
++          end
++        join
++        for (int l = 0; l < 3; l++) link_queue[l].delete();
++        // rate_busy keeps its value while core_clk is stopped
++        for (rise = 0; rise < 20 && rate_busy_seen; rise++) @(step_done);
++        for (rise = 0; rise < 300 && !rate_busy_seen; rise++) @(step_done);
++        if (rate_busy_seen) fail($sformatf("rate_busy rose %0d cycles after a power-up of 1 ns in a switch (offset %0d)", rise, offset));
++        else if (!ready_seen[0]) fail($sformatf("link 0 ready is low 300 cycles after a power-up of 1 ns (offset %0d)", offset));
++        if (!rate_high_seen) fail($sformatf("rate_high is 0 after a power-up of 1 ns in a switch (offset %0d)", offset));
++        expect_register(CLOCK_SELECT, 0, 32'h1);
++        expect_register(CLOCK_STATUS, 32'h1, 32'h1F);
++        wait_drained();
++      end
      endtask
  
      // design-review races
+@@ -2811,6 +3081,81 @@ module murten_rob_tb;
+           check_skip(creator, creator, 9, 20, "hole after a write in the first cycle after a core reset");
+         end
+       end
++
++      // A skip that falls due while a rate switch drains goes ahead of every
++      // word transferred after the pause. A release beat of the next session
++      // is held at the port until the latest skip has passed, which keeps the
++      // drain going. A hole in each session in turn, at alternate rates.
++      write_register(HOLE_TIMEOUT, 0);
++      for (int s = 0; s < SESSIONS; s++) open_session(s, key_of(s), 12'(100 * s));
++      wait_drained();
++      write_register(TICK_RELOAD_HIGH, 50);
++      write_register(TICK_RELOAD_LOW, 20);
++      write_register(HOLE_TIMEOUT, 3);
++      for (int s = 0; s < SESSIONS; s++) begin
++        int       other = (s + 1) % SESSIONS;
++        link_word fill;
++        h = tracker.lead().head[s];
++        rel_force_low = 1;
++        creator = send(0, s, h + 12'd1);
++        w = send(0, other, tracker.lead().head[other]);
++        wait_answered(w);
++        if (counting_window(s, earliest, latest, "hole ahead of a rate switch drain")) begin
++          fork
++            switch_rate(rate_high_seen);
++            begin
++              while (cycle <= latest) @(step_done);
++              if (rate_busy_seen) fail($sformatf("rate_busy rose while a release beat was held (session %0d)", s));
++              fill = send(0, s, h);
++              rel_force_low = 0;
++            end
++          join
++          wait_drained();
++          expect_verdict(fill, LATE, $sformatf("fill of session %0d after its skip fell due in a rate switch drain", s));
++        end
++        rel_force_low = 0;
++      end
++
++      // Every session's skip falls due in a rate switch drain, and a core
++      // reset comes before the pause ends. No skip is left after the reset,
++      // so a HOLE_TIMEOUT write in the middle of a stream on one link keeps
++      // every verdict of the stream on the sixth edge.
++      begin
++        link_word words [$];
++        longint   last = 0;
++        rel_force_low = 1;
++        w = send(0, 0, tracker.lead().head[0]);
++        wait_answered(w);
++        for (int s = 0; s < SESSIONS; s++) words.push_back(hole_behind(0, s));
++        wait_answered(words[SESSIONS - 1]);
++        for (int s = 0; s < SESSIONS; s++)
++          if (counting_window(s, earliest, latest, "hole ahead of a core reset in a rate switch drain") && latest > last)
++            last = latest;
++        fork
++          switch_rate(rate_high_seen);
++          begin
++            while (cycle <= last) @(step_done);
++            if (rate_busy_seen) fail("rate_busy rose while a release beat was held");
++            core_reset(12);
++            rel_force_low = 0;
++          end
++        join
++        wait_drained();
++
++        open_session(0, key_of(0), 12'd0);
++        words.delete();
++        for (int i = 0; i < 300; i++) words.push_back(send(0, 0, 12'(i)));
++        wait_steps(40);
++        write_register(HOLE_TIMEOUT, 3);
++        wait_drained();
++        foreach (words[i])
++          if (words[i].verdict_edge - words[i].transfer != 6) begin
++            fail($sformatf("stream word sn %0d across a HOLE_TIMEOUT write after a core reset sampled its verdict %0d edges after its transfer",
++                           words[i].sn(), words[i].verdict_edge - words[i].transfer));
++            break;
++          end
++        if (rate_high_seen == 0) switch_rate(0);
++      end
+       write_register(HOLE_TIMEOUT, 0);
+       close_all();
+     endtask
 diff --git a/tb/rob_model.sv b/tb/rob_model.sv
 index 79aa2ae..cd7bd60 100644
 --- a/tb/rob_model.sv
