@@ -644,7 +644,7 @@ repository.
      - 1.1: ecd81ad, r29 (1.0: 8c16353, r24)
    * - murten_rob_high.sdc, murten_rob_low.sdc, murten_rob_shift.sdc
      - high, low, shift
-     - constraints of each mode, with common.tcl
+     - constraints of each mode in plain SDC (ps and fF), read alone
      - 1.0: 8c16353, r24; 1.1: a copy, not made in r29
 
 Each Liberty view is written in an OpenROAD session of its own, with one
@@ -654,6 +654,15 @@ rules serves both corners, so the two SPEF files are the same. Each SDF is
 written the same way, one corner a session, from that corner's SPEF and
 without the modes' constraints, since a mode's case analysis would leave the
 idle inputs of the clock mux without delays.
+
+The SDC file of each mode is written by OpenSTA's write_sdc from the routed
+database with both corners' parasitics, after the mode's constraints have
+placed each core port budget against the register nearest the mean clock
+arrival. Each such budget therefore names its reference pin, and the file
+needs no script of the project or of the sign-off tool. The ring ports'
+budgets count from the ring_clk port, as in sign-off. ``make
+check-handoff-sdc`` reads each file in OpenSTA on the hand-off netlist and
+fails on a warning, a source command or a call of the placement helper.
 
 Estimates and open items
 ------------------------

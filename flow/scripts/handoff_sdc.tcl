@@ -23,4 +23,13 @@ foreach corner {slow fast} {
 # reference pin named, so that the hand-off file stands alone.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODE_SDC)
-write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+set sdc $views_dir/${design}_$mode.sdc
+write_sdc -no_timestamp $sdc
+
+# write_sdc gives no units; the kit's libraries are in ps and fF
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set channel [open $sdc w]
+puts -nonewline $channel [string map [list "current_design $design\n" "current_design $design\nset_units -time ps -capacitance fF\n"] $text]
+close $channel
