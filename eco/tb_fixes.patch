@@ -644,7 +644,7 @@ index 79aa2ae..cd7bd60 100644
              end
            end
 diff --git a/tb/switch_tb.sv b/tb/switch_tb.sv
-index 9842404..13f2ad1 100644
+index 9842404..a05871a 100644
 --- a/tb/switch_tb.sv
 +++ b/tb/switch_tb.sv
 @@ -32,6 +32,10 @@ module switch_tb;
@@ -658,7 +658,29 @@ index 9842404..13f2ad1 100644
  `ifdef NETLIST
    // The routed tree delays every register clock by a few hundred ps, so the
    // link partners sample and drive late in the cycle, and the ring master in
-@@ -71,11 +75,19 @@ module switch_tb;
+@@ -39,10 +43,12 @@ module switch_tb;
+   localparam realtime CORE_STEP = 0.6;
+   localparam realtime RING_STEP = 5.0;
+   localparam int PROBES = 3;
++  localparam realtime CLOCK_START = 2.0;
+ `else
+   localparam realtime CORE_STEP = 0.05;
+   localparam realtime RING_STEP = 0.05;
+   localparam int PROBES = 1;
++  localparam realtime CLOCK_START = 0.0;
+ `endif
+ 
+   // clocks
+@@ -57,7 +63,7 @@ module switch_tb;
+   initial begin
+     mac_clk = 0;
+     mac_running = 1;
+-    #0.2;
++    #(CLOCK_START + 0.2);
+     forever begin
+       mac_clk = mac_running;
+       if (short_phase_pending && mac_running) begin
+@@ -71,11 +77,19 @@ module switch_tb;
      end
    end
  
@@ -669,7 +691,8 @@ index 9842404..13f2ad1 100644
    initial begin
      sys_clk = 0;
      sys_running = 1;
-     #0.3;
+-    #0.3;
++    #(CLOCK_START + 0.3);
      forever begin
 +      if (sys_start_time > $realtime) begin
 +        #(sys_start_time - $realtime);
@@ -678,7 +701,7 @@ index 9842404..13f2ad1 100644
        sys_clk = sys_running;
        #1.25;
        sys_clk = 0;
-@@ -218,6 +230,7 @@ module switch_tb;
+@@ -218,6 +232,7 @@ module switch_tb;
    int      min_low_ps;
    int      short_pulses;
    longint  core_edges;
@@ -686,7 +709,7 @@ index 9842404..13f2ad1 100644
  
    initial begin
      last_edge_value = 1'bx;
-@@ -235,6 +248,7 @@ module switch_tb;
+@@ -235,6 +250,7 @@ module switch_tb;
        end else begin
          if (phase_ps < min_high_ps) min_high_ps = phase_ps;
        end
@@ -694,7 +717,7 @@ index 9842404..13f2ad1 100644
        if (phase_ps < PULSE_LIMIT_PS) begin
          short_pulses++;
  `ifndef NETLIST
-@@ -317,6 +331,37 @@ module switch_tb;
+@@ -317,6 +333,37 @@ module switch_tb;
    always @(`GATED_FLOP_CLOCK) take_probe_edge(2, `GATED_FLOP_CLOCK);
  `endif
  
@@ -732,7 +755,7 @@ index 9842404..13f2ad1 100644
    // which source gave each rising edge of core_clk
    realtime mac_rise_time;
    realtime sys_rise_time;
-@@ -389,6 +434,9 @@ module switch_tb;
+@@ -389,6 +436,9 @@ module switch_tb;
    int          rate_pause;
    bit          in_core_reset;
    bit          monitor_on;
@@ -742,7 +765,7 @@ index 9842404..13f2ad1 100644
    bit          current_low;
    int          switches_stuck;
    longint      reset_cycle;
-@@ -665,17 +713,26 @@ module switch_tb;
+@@ -665,17 +715,26 @@ module switch_tb;
  
      if (busy_seen && !busy_before) begin
        new_edges = 0;
@@ -772,7 +795,7 @@ index 9842404..13f2ad1 100644
        if (new_edges < rate_pause)
          fail($sformatf("rate_busy held for %0d cycles of the new clock, fewer than RATE_PAUSE %0d", new_edges, rate_pause));
        if (high_seen == target_low) fail($sformatf("rate_high is %b after a switch to %s", high_seen, target_low ? "sys_clk" : "mac_clk"));
-@@ -953,6 +1010,47 @@ module switch_tb;
+@@ -953,6 +1012,47 @@ module switch_tb;
      for (int l = 0; l < 3; l++) traffic_on[l] = traffic[l];
    endtask
  
@@ -820,7 +843,7 @@ index 9842404..13f2ad1 100644
    task automatic power_up();
      core_rst_n = 0;
      ring_rst_n = 0;
-@@ -991,8 +1089,8 @@ module switch_tb;
+@@ -991,8 +1091,8 @@ module switch_tb;
  
      fork
        begin
@@ -831,7 +854,7 @@ index 9842404..13f2ad1 100644
          finished = 1;
        end
      join_none
-@@ -1110,6 +1208,45 @@ module switch_tb;
+@@ -1110,6 +1210,45 @@ module switch_tb;
      switch_rate(0);
      wait_cycles(200);
      drain("at the end");
