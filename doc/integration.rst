@@ -56,10 +56,11 @@ that ``signoff`` passed in every check but its record):
    * - SDC of modes high, low and shift
      - none
 
-Release 1.2 is not handed off yet: its ``make signoff`` in a fresh clone
-and its release run have not passed. Once they have, chip integration must
-rerun the following with the 1.2 views, since the netlist and the
-parasitics change while the LEF does not: chip timing with the new
+Release 1.2 is not handed off: the ECO was not released, and make now
+builds the mended design by the flow instead (run r35), whose views are not
+released either. Once the ECO's views were released, chip integration would
+rerun the following with them, since the netlist and the parasitics change
+while the LEF does not: chip timing with the new
 Liberty, SPEF and SDF views in every mode and corner, gate-level simulation
 with the new netlist, scan pattern generation and the chain table (lengths,
 order and inversion of those 13 chains change), power with the new netlist,
@@ -645,7 +646,7 @@ repository.
    * - murten_rob_high.sdc, murten_rob_low.sdc, murten_rob_shift.sdc
      - high, low, shift
      - constraints of each mode in plain SDC (ps and fF), read alone
-     - 1.0: 8c16353, r24; 1.1: a copy, not made in r29
+     - 1.0: 8c16353, r24; 1.1: a copy, not made in r29; mended design, written by write_sdc: 0e0dd4f, r35
 
 Each Liberty view is written in an OpenROAD session of its own, with one
 corner loaded, and from a copy of the mode's SDC without set_driving_cell, so

@@ -1,9 +1,8 @@
-Murten-ROB releases 1.0 and 1.1
-===============================
+Murten-ROB releases
+===================
 
 These are the records of releases 1.0 and 1.1 as the README gave them while
-each was the current release. Release 1.2's record is r30 and its run
-record.
+each was the current release, and of the 1.2 ECO, which was not released.
 
 Release 1.1
 -----------
@@ -425,3 +424,126 @@ tried; none can differ at the ports, for these reasons.
   Its only traces are that skip's arbitration slot, which can delay one word
   by a cycle within the round-robin order, and wheel_busy holding the desc
   root gate open, which changes power only.
+
+Release 1.2 (ECO, not released)
+-------------------------------
+
+This is release 1.2's state as the README gave it at commit 119c0d6, the
+last commit at which make runs the ECO (eco/eco.mk, eco/scripts,
+signoff/murten_rob_eco.toml and its [frozen] table). From the next commit on,
+make builds the patched copy with the flow instead (runs/r35_mended.rst), and
+those ECO files stay in the tree unused.
+
+Release 1.2 widens HOLE_TIMEOUT from 8 to 12 bits (doc/interface.rst,
+Timeouts and Register map; doc/plan.rst, Release 1.2) as a functional ECO on
+1.1's routed database. 1.1's RTL, testbench and flow stay as they are and
+are locked. The RTL and testbench changes are the patches in eco/, which
+``make eco-sources`` applies to a copy in build/eco/src, and the ECO is the
+stage 8 scripts in eco/scripts, driven by eco/eco.mk on 1.1's 7_eco. Its
+sign-off configuration is signoff/murten_rob_eco.toml with the [frozen]
+table in signoff/murten_rob_eco.frozen.toml, which eco/scripts/frozen.py
+writes from the ECO run and which the ECO stage compares with its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured on the ECO database of r32
+     - from
+   * - sign-off of the ECO configuration in modes high, low and shift at SS, TT and FF
+     - SIGNOFF PASS
+     - 29 checks passed; record failed, since that run had no ``--record`` (only ``make signoff`` writes the row); **not yet SIGNOFF PASS**
+     - ``signoff run``, r32
+   * - setup and hold slack, every mode and corner
+     - >= 0
+     - setup +2.3 ps (high, SS), hold +1.1 ps (FF)
+     - signoff slack, r32
+   * - ports, pins, pin order, outline; start cells moved; clock tree cells and places
+     - unchanged, 0
+     - 0 changes beyond the listed ones; 0 start cells moved
+     - signoff frozen, r32
+   * - start cells removed
+     - only in the changed cones, each listed
+     - 2,590, each listed with its cone
+     - signoff frozen, r30, r32
+   * - function of the patched copy: bench, coverage, mutants
+     - 1.1's bars
+     - 12 runs pass; 98.6% / 97.7%; 29 of 30 and 17 of 20 caught, the same four survivors as 1.1; 997.6 MPDU per 1000 cycles
+     - signoff bench, coverage, mutants, r32, and CI
+   * - equivalence with the patched RTL and with the ECO's synthesis
+     - pass
+     - pass (scan_en and test_mode at 0; 25 of 49,108 points on random cycles)
+     - signoff rtl, equiv, r32
+   * - insertion delay / skew
+     - <= 420 ps / <= 80 ps
+     - 377.2 / 379.5 ps (high / low), 67.5 ps
+     - eco-check-clock, r32
+   * - clock slew at sinks
+     - <= 60 ps at TT
+     - 47.2 ps
+     - signoff clocks, r32
+   * - idle / full-load standard-cell power, netlist activity
+     - <= 15%
+     - 12.63% at SS, 7.69% at TT
+     - eco-check-power, r32
+   * - static IR drop
+     - <= 2.5%
+     - 1.74%
+     - signoff ir, r32
+   * - SLVT share
+     - <= 28%
+     - 2.88%
+     - eco-check-slvt, r32
+   * - scan
+     - 56 chains, at most 300 flops, no new port
+     - 56 chains shifted, the longest 298 (13 chains took the 100 new flops)
+     - eco-check-scan, r32
+   * - DRC, router, antenna
+     - 0
+     - 0 (signoff drc), 0 router and 0 antenna violations (ECO routing)
+     - signoff drc, r32
+   * - rate switches, RTL and routed netlist; four-state reset
+     - >= 555 ps at the RTL, no X
+     - 555 ps; netlist 529 ps (SS) and 542 ps (FF) against the window's own phases, faults caught; no X
+     - eco-check-switching, eco-check-switching-netlist, eco-check-xcheck, r32
+   * - hand-off views against 1.1
+     - LEF and pins unchanged
+     - LEF the same file; Liberty the same pins and 20 arcs, at most 0.36 ps apart
+     - eco-report-views, r32
+   * - ECO run time, 7_eco to GDS
+     - recorded
+     - 4,448 s of stage time, against 11,205 s for 1.1's flow (r29)
+     - eco-flow, r32
+   * - ``make signoff`` in a fresh clone, then ``signoff run --release``
+     - SIGNOFF PASS for 1.1 and 1.2, every check passing
+     - r33: 1.1 SIGNOFF PASS and every 1.1 check; ECO database as r32; the ECO's sign-off with ``--record``, started by hand after make's own run stopped on a race (fixed in 37dc8e4), SIGNOFF PASS (29 passed); eco-check-switching-netlist failed on the views rule fixed in 434ad8d; release run **not done**
+     - make signoff, r33
+
+Open in 1.2 (runs/r32_eco_signoff.rst, runs/r33_release.rst):
+
+- The release itself (runs/r33_release.rst): in r33's fresh clone, make
+  signoff's ECO sign-off run stopped at once on a race between two makes
+  preparing the patched copy (fixed in 37dc8e4), and the same command
+  started by hand gave SIGNOFF PASS (29 passed, figures recorded).
+  eco-check-switching-netlist at 434ad8d or later on that database, and
+  ``signoff run --release`` remain. make signoff's parallel makes also race
+  on the flow's stage-hash scratch files (flow/flow.mk, 1.1's rule); no
+  stage ran twice in r33.
+- Review rows ER-9 (a skip against a reopened session) and ER-13 (an
+  access while core_clk is stopped) have no covering run; both are 1.1
+  behaviour that the change leaves as it was. ER-6 (a TICK_RELOAD of 0) is
+  covered by a case in the holes run's timeout cases, added after run r32,
+  whose sign-off run did not include it (the case passes on the patched
+  copy and fails on a copy whose reload of 0 counts 65,536 cycles).
+- The placement estimates read 1.1's own timer paths up to -22.5 ps at SS
+  after the pre-route repair, with launch clocks about 40 ps later than in
+  the extraction (r31); the routed extraction and sign-off see no miss. Which
+  of the five pins that the repair round left over the slew limit before
+  its nets were routed was not read; none is over it at the end.
+
+Open since 1.1, noticed and left alone: the tree and global-route stages
+free the hold delay cells before their slew and setup repair; the ECO's
+detailed route of 1.1 may stop with DRT-1231 on an unlisted pin; netlist
+activity has no glitches; the SRAMs have typical-only models, so every
+figure through them is an estimate.

@@ -247,12 +247,31 @@ Runs
      - no congestion warning
      - 0 (1.1, signoff drc)
      - 11,072 (1.1), 11,199 (ECO)
+   * - r34 size check at the locked 48,000 cells
+     - 119c0d6 (1.1 and ECO configurations), fcd2a74 (r35's synthesis)
+     - synthesis; ``signoff run --only size``: pass on all three
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 59,411 / 59,854 / 59,353 cells counted (at most 72,000)
+   * - r35 the mended design, flow from synthesis
+     - fcd2a74 (flow), 4346750 (make signoff), 0e0dd4f (sign-off and checks again)
+     - GDS (7_eco); ``make signoff``: SIGNOFF PASS with ``--record``, 28 passed
+     - +15.4 (high, SS, signoff)
+     - 0
+     - +1.9 (FF, signoff)
+     - 0 (global route)
+     - 0 (signoff drc, router)
+     - 11,081 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout
 (rNN_routed.png). From r20 on the pictures are drawn by ``make images``: the
 floorplan of the routed block (floorplan.png) and the tree stage
 (clock_tree_rNN.png). runs/signoff.csv holds the main figures of the last
-recorded sign-off run (r28, release 1.1), written by ``signoff run
---record``; the release runs of r28 and r29 compared their figures with it,
-and r29's own ``--record`` wrote the same figures.
+recorded sign-off run of each configuration, written by ``signoff run
+--record``: r35 for murten_rob (the mended design) and r33 for
+murten_rob_eco. The figures that r28 and r29 recorded for release 1.1 were:
+bench_full_end_ns 14187, bench_full_start_ns 3076.96, bench_idle_end_ns 16463.6, bench_idle_start_ns 14363.6, bench_mpdu_per_kcycle 997.6, cell_area_um2 11071.7, core_area_um2 25194.2, die_area_um2 26041, excepted_endpoints 12020, exceptions 40, hold_slack_ns 0.002716, max_delays_ns 1.111, period_ns 1.111, power_mw 51.7468, setup_slack_ns 0.004354, synth_cells 64723, timed_endpoints 98839, wire_length_um 499061.
