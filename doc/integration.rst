@@ -173,7 +173,7 @@ reset.
 At power-up both resets are asserted together, with mac_clk running. This is
 the only event that resets the clock mux, which then starts on mac_clk when
 either reset is released. Release ring_rst_n first and keep core_rst_n low for
-at least 12 mac_clk cycles (13.3 ns) after that, which is up to 4 cycles for
+at least 13 mac_clk cycles (14.4 ns) after that, which is up to 5 cycles for
 the mux to start core_clk and the shortest core reset of 8 core_clk cycles.
 
 .. list-table::
@@ -451,9 +451,9 @@ Configuration ring
 The ring master must keep at most one request outstanding. The block answers
 requests for node id RING_NODE_ID (6'h05 unless set otherwise at build time)
 and forwards all other packets two ring_clk cycles later. Its response leaves
-within 64 ring_clk cycles of the request's data word, except while a
-CLOCK_SELECT or SESSION write waits for the core (Murten-ROB interface,
-Configuration ring). While the core is in reset or core_clk is stopped,
+within 64 ring_clk cycles of the request's data word, plus three for each
+packet that passes the node meanwhile, except while a CLOCK_SELECT or SESSION
+write waits for the core (Murten-ROB interface, Configuration ring). While the core is in reset or core_clk is stopped,
 requests to core registers return status 1 and have no effect.
 
 Scan

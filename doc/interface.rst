@@ -394,9 +394,10 @@ goes out in the first two consecutive cycles in which no word passes, so
 passing packets delay it.
 
 The response leaves within 64 ring_clk cycles of the request's data word,
-except while a write waits. A CLOCK_SELECT change waits for its drain, which
-waits for rel_tready, and a SESSION write waits for room in the descriptor
-path and for the end of a rate switch pause. A request to a core register
+plus three for each packet that passes the node meanwhile, except while a
+write waits. A CLOCK_SELECT change waits for its drain, which waits for
+rel_tready, and a SESSION write waits for room in the descriptor path and for
+the end of a rate switch pause. A request to a core register
 while the core is in reset or core_clk is stopped gets status 1 and has no
 effect.
 
