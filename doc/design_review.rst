@@ -432,9 +432,10 @@ results of those tests are reported in the README.
      - A core register access while core_clk is stopped (a clock that never
        starts) has no defined response.
      - medium
-     - Not changed by this release: outside the change, and 1.1's behaviour
-       stands.
-     - none (open)
+     - Specified as built: the request gets status 1 and has no effect, as
+       in core reset (Murten-ROB interface, Configuration ring).
+     - switching simulation (a read and a write of RATE_PAUSE with sys_clk
+       selected and stopped, then a read back on mac_clk)
    * - ER-14
      - Whether bits above a field are ignored or refused, and what the
        response returns, was ambiguous.

@@ -644,7 +644,7 @@ index 79aa2ae..cd7bd60 100644
              end
            end
 diff --git a/tb/switch_tb.sv b/tb/switch_tb.sv
-index 9842404..a05871a 100644
+index 9842404..08d4dca 100644
 --- a/tb/switch_tb.sv
 +++ b/tb/switch_tb.sv
 @@ -32,6 +32,10 @@ module switch_tb;
@@ -795,7 +795,7 @@ index 9842404..a05871a 100644
        if (new_edges < rate_pause)
          fail($sformatf("rate_busy held for %0d cycles of the new clock, fewer than RATE_PAUSE %0d", new_edges, rate_pause));
        if (high_seen == target_low) fail($sformatf("rate_high is %b after a switch to %s", high_seen, target_low ? "sys_clk" : "mac_clk"));
-@@ -953,6 +1012,47 @@ module switch_tb;
+@@ -953,6 +1012,58 @@ module switch_tb;
      for (int l = 0; l < 3; l++) traffic_on[l] = traffic[l];
    endtask
  
@@ -807,6 +807,8 @@ index 9842404..a05871a 100644
 +    int      mark;
 +    longint  edge_mark;
 +    realtime data_edge;
++    logic [1:0]  status;
++    logic [31:0] data;
 +
 +    trial_min_ps = 1 << 30;
 +    trial_overlap_ps = 0;
@@ -818,6 +820,14 @@ index 9842404..a05871a 100644
 +    expect_register(CLOCK_STATUS, 32'h8, 32'h1F, 2'd0);
 +    if (rate_busy !== 1'b1) fail("rate_busy is not high while the selected PLL is stopped");
 +    edge_mark = core_edges;
++
++    // While core_clk is stopped a core register answers status 1 within the
++    // ring's bound, and a write to it has no effect (read back below).
++    if (!start_pll) begin
++      expect_register(RATE_PAUSE, 32'd0, 32'd0, 2'd1);
++      ring_access(WRITE, RATE_PAUSE, 32'(rate_pause + 3), status, data);
++      if (status != 2'd1) fail($sformatf("write of RATE_PAUSE with core_clk stopped gave status %0d, expected 1", status));
++    end
 +
 +    // A PLL that starts before the write-back can finish the switch to
 +    // sys_clk first, and the write-back then makes a switch of its own.
@@ -836,6 +846,7 @@ index 9842404..a05871a 100644
 +    response_delay = $realtime - data_edge;
 +    wait_switch(mark, 2000);
 +    expect_register(CLOCK_STATUS, 32'h1, 32'h1F, 2'd0);
++    if (!start_pll) expect_register(RATE_PAUSE, 32'(rate_pause), 32'hFFFF, 2'd0);
 +    target_free = 0;
 +  endtask
 +`endif
@@ -843,7 +854,7 @@ index 9842404..a05871a 100644
    task automatic power_up();
      core_rst_n = 0;
      ring_rst_n = 0;
-@@ -991,8 +1091,8 @@ module switch_tb;
+@@ -991,8 +1102,8 @@ module switch_tb;
  
      fork
        begin
@@ -854,7 +865,7 @@ index 9842404..a05871a 100644
          finished = 1;
        end
      join_none
-@@ -1110,6 +1210,45 @@ module switch_tb;
+@@ -1110,6 +1221,45 @@ module switch_tb;
      switch_rate(0);
      wait_cycles(200);
      drain("at the end");

@@ -83,8 +83,7 @@ sign-off's crossings, documents and records, and no flow stage ran again.
 - The ring ports' budgets in the hand-off SDC count from the ring_clk port,
   since the placement helper names no reference register for ring_clk, as in
   sign-off.
-- Review rows ER-9 (a skip against a reopened session) and ER-13 (an access
-  while core_clk is stopped) have no covering run.
+- Review row ER-9 (a skip against a reopened session) has no covering run.
 - Noticed and left alone: the tree and global-route stages free the hold
   delay cells before their slew and setup repair; the timing ECO's first
   attempt in r35 stopped on a pin without access (DRT-1231) and the second
