@@ -31,48 +31,42 @@ described in runs/releases.rst, and each run in its record under runs/.
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps, skew 66.6 ps; idle ratio 19.21% at SS on the netlist's own activity, **over the limit** (r25) |
 | 1.1 | 9316c50 (design and flow of 8ba88be) | r28, repeated as r29 at ecd81ad | SIGNOFF PASS: `make signoff` in a fresh clone, then `signoff run --release` (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT |
 | 1.2 ECO | not released; ECO scripts run at 119c0d6 | r32, r33 | the ECO's sign-off SIGNOFF PASS (r33, started by hand); no release run (runs/releases.rst) | HOLE_TIMEOUT 12 bits as an ECO on 1.1; setup +2.3 ps, hold +1.1 ps |
-| mended design | not released; flow of fcd2a74, sign-off and checks of 0e0dd4f | r35 | SIGNOFF PASS (`signoff run --record`, 28 passed) and every project check passing, both at 0e0dd4f after a bench fix; no release run | HOLE_TIMEOUT 12 bits and seven mends; setup +15.4 ps (high, SS), hold +1.9 ps (FF), insertion 359.4 / 358.8 ps, skew 62.2 ps, clock slew 49.2 ps, IR 1.74%, idle ratio 12.91% at SS and 7.83% at TT |
+| mended design | not released; 5f1414c | r36 (layout equal to r35's) | `make signoff` in a fresh clone: SIGNOFF PASS (`--record`, 28 passed) and every project check passing; then `signoff run --release`: SIGNOFF PASS (29 passed, record 20 of 20) | HOLE_TIMEOUT 12 bits and seven mends; setup +15.4 ps (high, SS), hold +1.9 ps (FF), insertion 359.4 / 358.8 ps, skew 62.2 ps, clock slew 49.2 ps, IR 1.74%, idle ratio 12.91% at SS and 7.83% at TT |
 
 Release 1.1 is the current release. The mended design (1.2's change and the
 mends) is laid out by the flow from synthesis on; its figures come from run
-r35: the flow of fcd2a74, and sign-off and the project checks of 0e0dd4f on
-that database. The commits between change bench cases, constraints of
-sign-off's crossings, documents and records, and no flow stage ran again.
+r36 (runs/r36_fresh.rst): `make signoff` in a fresh clone of commit 5f1414c,
+every stage from synthesis, then `signoff run --release` on that database.
+Every stage's database equals r35's byte for byte, and the picture is r35's.
+The commits after 5f1414c change documents and records only.
 
 ## The mended design against its targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off in modes high, low and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | `signoff run --record`, r35 |
-| setup slack, every mode and corner, routed | >= 0 | +15.4 ps (high, SS); low +202.9 ps, shift +170.6 ps at SS | signoff slack, r35 |
-| hold slack, every mode and corner, routed | >= 0 | +1.9 ps (FF) | signoff slack, r35 |
-| insertion delay, each PLL pin to every sink | <= 420 ps | 359.4 / 358.8 ps (high / low) | check-clock, r35 |
-| clock skew, modes high and low, SRAM clock pins in | <= 80 ps | 62.2 ps | check-clock, r35 |
-| clock slew at sinks | <= 60 ps at TT | 49.2 ps | signoff clocks, r35 |
-| idle / full-load standard-cell power, mode high, netlist activity | <= 15% | 12.91% at SS, 7.83% at TT | check-power, r35 |
-| SLVT share of cells | <= 28% | 2.38% | check-slvt, r35 |
-| static IR drop per rail | <= 2.5% | 1.74% (VSS), 1.58% (VDD) | signoff ir, r35 |
-| utilization at floorplan | 54% | 53.90% (56.06% at the end) | check-utilization, r35 |
-| synthesized cells | at most 1.5 x 48,000 | 59,353 counted (64,551 in all) | signoff size, r34, r35 |
-| scan chain length | <= 300 flops | 287 (56 chains) | check-scan, r35 |
-| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | signoff goals, r35 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (survivor 95, runs/r35_mended.rst) | signoff mutants, r35 |
-| coverage of lines and branches | >= 90% | 98.6%, 98.1% | signoff coverage, r35 |
-| shortest core_clk pulse in rate switches | >= 555 ps at the RTL, the netlist's own phases | 555 ps; no write-back of CLOCK_SELECT opens two gates (564 PLL start times); on the routed netlist 529 ps (SS) and 542 ps (FF) at the mux, as in 1.1, both faults caught | check-switching, check-switching-netlist, r35 |
-| hand-off SDC of each mode | reads alone | the files of modes high, low and shift read in OpenSTA alone, every core port budget with its reference pin; the check refuses a file that uses the helper | check-handoff-sdc, r35 |
+| sign-off in modes high, low and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | `signoff run --record`, r36 |
+| setup slack, every mode and corner, routed | >= 0 | +15.4 ps (high, SS); low +202.9 ps, shift +170.6 ps at SS | signoff slack, r36 |
+| hold slack, every mode and corner, routed | >= 0 | +1.9 ps (FF) | signoff slack, r36 |
+| insertion delay, each PLL pin to every sink | <= 420 ps | 359.4 / 358.8 ps (high / low) | check-clock, r36 |
+| clock skew, modes high and low, SRAM clock pins in | <= 80 ps | 62.2 ps | check-clock, r36 |
+| clock slew at sinks | <= 60 ps at TT | 49.2 ps | signoff clocks, r36 |
+| idle / full-load standard-cell power, mode high, netlist activity | <= 15% | 12.91% at SS, 7.83% at TT | check-power, r36 |
+| SLVT share of cells | <= 28% | 2.38% | check-slvt, r36 |
+| static IR drop per rail | <= 2.5% | 1.74% (VSS), 1.58% (VDD) | signoff ir, r36 |
+| utilization at floorplan | 54% | 53.90% (56.06% at the end) | check-utilization, r36 |
+| synthesized cells | at most 1.5 x 48,000 | 59,353 counted (64,551 in all) | signoff size, r34, r36 |
+| scan chain length | <= 300 flops | 287 (56 chains) | check-scan, r36 |
+| throughput, workload run | >= 990 MPDU per 1000 cycles | 997.6 | signoff goals, r36 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (survivor 95, reason in runs/r35_mended.rst) | signoff mutants, r36 |
+| coverage of lines and branches | >= 90% | 98.6%, 98.1% | signoff coverage, r36 |
+| shortest core_clk pulse in rate switches | >= 555 ps at the RTL, the netlist's own phases | 555 ps; no write-back of CLOCK_SELECT opens two gates (564 PLL start times); on the routed netlist 529 ps (SS) and 542 ps (FF) at the mux, as in 1.1, both faults caught | check-switching, check-switching-netlist, r36 |
+| hand-off SDC of each mode | reads alone | the files of modes high, low and shift read in OpenSTA alone, every core port budget with its reference pin; the check refuses a file that uses the helper | check-handoff-sdc, r36 |
 
 ## Open
 
-- No release is made of the mended design: `signoff run --release` has not
-  run on it, and release 1.2 (the ECO on 1.1) stays unreleased
-  (runs/releases.rst).
-- The figures do not come from one `make signoff` in a fresh clone of one
-  commit. r35's `make signoff` (at 4346750, on the flow's database of
-  fcd2a74) ended with one failed check, check-switching-netlist at SS, where
-  the bench started the clocks before the buffer tree of test_mode had left
-  the simulator's unknown start. The bench now starts them 2 ns later, and the
-  sign-off run and the project's checks ran again at 0e0dd4f on the same
-  database, all passing.
+- No release is named from the mended design, though it passes
+  `signoff run --release` (r36); release 1.2 (the ECO on 1.1) stays
+  unreleased (runs/releases.rst).
 - Mutant 95 (release_engine's fill_second) survives; the reason why it
   cannot differ at the ports is in runs/r35_mended.rst.
 - The PLL-start sweep of a CLOCK_SELECT write-back runs on the RTL only, not
@@ -86,8 +80,8 @@ sign-off's crossings, documents and records, and no flow stage ran again.
 - Review row ER-9 (a skip against a reopened session) has no covering run.
 - Noticed and left alone: the tree and global-route stages free the hold
   delay cells before their slew and setup repair; the timing ECO's first
-  attempt in r35 stopped on a pin without access (DRT-1231) and the second
-  routed clean; netlist activity has no glitches; the SRAMs have typical-only
+  attempt in r35 and in r36 stopped on a pin without access (DRT-1231) and
+  the second routed clean; netlist activity has no glitches; the SRAMs have typical-only
   models, so every figure through them is an estimate.
 
 ## Building
@@ -110,7 +104,7 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff` on the patched copy, beside the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 10 minutes on a clean clone at 0e0dd4f |
+| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff` on the patched copy, beside the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 9 minutes on a clean clone at 5f1414c |
 | `make bench` | the testbench of the patched copy, every run, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place` | synthesis, scan, floorplan, power grid and placement, with timing reports per mode |
