@@ -351,7 +351,10 @@ The timeout wheel keeps one timer per session, started when a hole appears and
 counted in ticks of TICK_RELOAD_HIGH or TICK_RELOAD_LOW cycles by rate, so that
 timeouts keep their real time across a rate switch. From release 1.2 each timer
 counts 12 bits, loaded from HOLE_TIMEOUT[11:0] (8 bits in 1.0 and 1.1). An expired timer sends a
-skip to the internal requester. The skip carries the head it was set for. P1
+skip to the internal requester. Expired timers are taken in round robin,
+starting after the session of the last skip sent, so a skip waits behind at
+most NUM_SESSIONS - 1 others even while their next holes keep falling due. The
+skip carries the head it was set for. P1
 acts on it only if the head is still that one and the hole is still there, so a
 skip that was overtaken by a fill, a BlockAck request or a session open does
 nothing. An open or close also clears the timer of the session.

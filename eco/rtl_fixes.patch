@@ -441,7 +441,7 @@ index 694f531..c7f7d22 100644
    end
  
 diff --git a/rtl/timeout_wheel.sv b/rtl/timeout_wheel.sv
-index a54932f..69dedd8 100644
+index a54932f..0e43d7c 100644
 --- a/rtl/timeout_wheel.sv
 +++ b/rtl/timeout_wheel.sv
 @@ -94,21 +94,22 @@ module timeout_wheel #(
@@ -477,7 +477,7 @@ index a54932f..69dedd8 100644
            if (ticks_left == 12'd0) begin
              timer_counting <= 1'b0;
              timer_expired <= 1'b1;
-@@ -134,8 +135,10 @@ module timeout_wheel #(
+@@ -134,18 +135,29 @@ module timeout_wheel #(
    end
  
    // the request register takes a new session only when empty, which keeps
@@ -490,11 +490,40 @@ index a54932f..69dedd8 100644
    assign candidate = expired & ~issued & {NUM_SESSIONS{enabled}};
    assign request_load = ~skip_valid;
  
-@@ -168,7 +171,7 @@ module timeout_wheel #(
-       skip_session <= request_session;
-       skip_head <= request_head;
-       skip_slot <= request_slot;
++  // expired sessions are taken in round robin, from the session after the
++  // one last loaded, so a skip that falls due waits behind at most
++  // NUM_SESSIONS - 1 others however often their next holes fall due
+   always_comb begin
++    logic [NUM_SESSIONS-1:0] after_last;
++    logic [NUM_SESSIONS-1:0] pool;
+     logic [NUM_SESSIONS-1:0] spread;
+-    spread = candidate;
++    for (int s = 0; s < NUM_SESSIONS; s++) begin
++      after_last[s] = 6'(s) > skip_session;
++    end
++    pool = |(candidate & after_last) ? candidate & after_last : candidate;
++    spread = pool;
+     for (int step = 1; step < NUM_SESSIONS; step = step + step) begin
+       spread = spread | (spread << step);
+     end
+-    chosen = candidate & ~(spread << 1);
++    chosen = pool & ~(spread << 1);
+     request_any = |candidate;
+     request_session = '0;
+     request_head = '0;
+@@ -165,10 +177,12 @@ module timeout_wheel #(
+       skip_slot <= '0;
+     end else if (request_load) begin
+       skip_valid <= request_any;
+-      skip_session <= request_session;
+-      skip_head <= request_head;
+-      skip_slot <= request_slot;
 -    end else if (skip_grant | (event_valid & (event_session == skip_session))) begin
++      if (request_any) begin
++        skip_session <= request_session;
++        skip_head <= request_head;
++        skip_slot <= request_slot;
++      end
 +    end else if (skip_grant | (event_valid & (event_session == skip_session) & (!event_hole | (event_head != skip_head)))) begin
        skip_valid <= 1'b0;
      end

@@ -643,6 +643,199 @@ index 79aa2ae..cd7bd60 100644
                open.push_back(way);
              end
            end
+diff --git a/tb/sessions_tb.sv b/tb/sessions_tb.sv
+index 2dfd062..fae7575 100644
+--- a/tb/sessions_tb.sv
++++ b/tb/sessions_tb.sv
+@@ -6,10 +6,13 @@ module sessions_tb #(
+ 
+   localparam int SPARE = 8;
+   localparam int WORDS = 13;
++  localparam int SLOTS = 32;
+ 
+   localparam logic [5:0] NODE = 6'h05;
+   localparam logic [1:0] READ = 2'd1;
+   localparam logic [1:0] WRITE = 2'd2;
++  localparam logic [11:0] TICK_RELOAD_HIGH = 12'h011;
++  localparam logic [11:0] HOLE_TIMEOUT = 12'h013;
+   localparam logic [11:0] SESSION = 12'h100;
+   localparam logic [11:0] SESSION_STATE = 12'h200;
+ 
+@@ -185,8 +188,8 @@ module sessions_tb #(
+   int          flying_tail [3];
+   bit          on_pins [3];
+   item_t       pins [3];
+-  logic [63:0] release_queue [64][16];
+-  bit          release_expected [64][16];
++  logic [63:0] release_queue [64][SLOTS];
++  bit          release_expected [64][SLOTS];
+   int          release_head [64];
+   int          release_count [64];
+   int          release_done [64];
+@@ -196,6 +199,9 @@ module sessions_tb #(
+   longint      transfers;
+   longint      verdicts;
+   longint      released;
++  bit          full_load;
++  longint      duplicate_at [64];
++  longint      first_skip_at [64];
+ 
+   function automatic item_t make_item(input int s, input int offset, input logic [3:0] flags, input logic [1:0] code,
+                                       input logic [15:0] key);
+@@ -253,6 +259,7 @@ module sessions_tb #(
+       if (link_verdict[l] !== item.code)
+         fail($sformatf("link %0d verdict %0d for session %0d sn %0d, expected %0d", l, link_verdict[l], item.session, item.sn,
+                        item.code));
++      if (full_load && item.code == DUPLICATE) duplicate_at[item.session] = cycle;
+     end
+   endtask
+ 
+@@ -264,8 +271,8 @@ module sessions_tb #(
+       fail($sformatf("release beat with rel_tid %0d", s));
+       return;
+     end
+-    while (release_head[s] < WORDS && !release_expected[s][release_head[s]]) release_head[s]++;
+-    if (release_head[s] >= WORDS) begin
++    while (release_head[s] < SLOTS && !release_expected[s][release_head[s]]) release_head[s]++;
++    if (release_head[s] >= SLOTS) begin
+       fail($sformatf("session %0d released %h, which was not expected", s, descriptor));
+       return;
+     end
+@@ -285,7 +292,12 @@ module sessions_tb #(
+     if (beat_held && (rel_tvalid !== 1'b1 || rel_tdata !== held_data || rel_tkeep !== held_keep || rel_tid !== held_id))
+       fail("release beat dropped or changed before rel_tready");
+     tready = 1;
+-    if (tready_low_left > 0) begin
++
++    // hold rel_tready high under full load, because a full descriptor path
++    // delays a skip beyond its allowance
++    if (full_load) begin
++      tready_low_left = 0;
++    end else if (tready_low_left > 0) begin
+       tready_low_left--;
+       tready = 0;
+     end else if (chance(60)) begin
+@@ -297,6 +309,8 @@ module sessions_tb #(
+     held_keep = rel_tkeep;
+     held_id = rel_tid;
+     if (rel_tvalid === 1'b1 && tready) begin
++      if (full_load && rel_tid < NUM_SESSIONS && duplicate_at[rel_tid] != 0 && first_skip_at[rel_tid] == 0)
++        first_skip_at[rel_tid] = cycle;
+       if (rel_tkeep != 16'h00FF && rel_tkeep != 16'hFFFF) fail($sformatf("release beat with rel_tkeep %h", rel_tkeep));
+       take_descriptor(rel_tdata[63:0]);
+       if (rel_tkeep == 16'hFFFF) take_descriptor(rel_tdata[127:64]);
+@@ -348,6 +362,9 @@ module sessions_tb #(
+         pins[l] = link_queue[l][queue_head[l] % 1024];
+         queue_head[l]++;
+         on_pins[l] = 1;
++      end else if (!on_pins[l] && full_load) begin
++        pins[l] = make_item(NUM_SESSIONS, 0, 4'd0, NO_SESSION, key_of(NUM_SESSIONS));
++        on_pins[l] = 1;
+       end
+       current = pins[l];
+       link_valid[l] = on_pins[l];
+@@ -462,15 +479,22 @@ module sessions_tb #(
+     repeat (count) @(ring_stepped);
+   endtask
+ 
+-  function automatic bit outstanding();
+-    if (bitmap_open) return 1;
++  function automatic bit links_busy();
+     for (int l = 0; l < 3; l++)
+       if (on_pins[l] || queue_head[l] != queue_tail[l] || flying_head[l] != flying_tail[l]) return 1;
++    return 0;
++  endfunction
++
++  function automatic bit releases_pending();
+     for (int s = 0; s < NUM_SESSIONS; s++)
+       if (release_done[s] != release_count[s]) return 1;
+     return 0;
+   endfunction
+ 
++  function automatic bit outstanding();
++    return bitmap_open || links_busy() || releases_pending();
++  endfunction
++
+   task automatic wait_drained();
+     int waited;
+     waited = 0;
+@@ -488,6 +512,13 @@ module sessions_tb #(
+     logic [1:0]  want;
+     int          pair;
+     int          l;
++    int          reload;
++    int          timeout;
++    int          tick;
++    int          bound;
++    int          worst;
++    int          late;
++    int          waited;
+ 
+     fault = "";
+     void'($value$plusargs("fault=%s", fault));
+@@ -573,6 +604,62 @@ module sessions_tb #(
+     pair = NUM_SESSIONS > 32 ? NUM_SESSIONS - 32 : 0;
+     $display("NOTE sessions %0d, pairs 32 apart %0d, transfers %0d, verdicts %0d, descriptors released %0d", NUM_SESSIONS, pair,
+              transfers, verdicts, released);
++
++    // skip order under full load with short ticks
++    reload = 20;
++    ring_access(WRITE, TICK_RELOAD_HIGH, 32'(reload), status, data);
++    if (status != 2'd0) fail($sformatf("write of TICK_RELOAD_HIGH gave status %0d", status));
++    for (int s = 0; s < NUM_SESSIONS; s++) begin
++      ring_access(WRITE, SESSION + 12'(s), {1'b1, 3'd0, ssn_of(s), key_of(s)}, status, data);
++      if (status != 2'd0) fail($sformatf("reopen of SESSION[%0d] gave status %0d", s, status));
++      release_head[s] = 0;
++      release_count[s] = 0;
++      release_done[s] = 0;
++      for (int offset = 0; offset < SLOTS; offset++) release_expected[s][offset] = 0;
++      for (int offset = 0; offset < WORDS; offset++) sn_seen[s][offset] = 0;
++    end
++
++    // these holes appear while HOLE_TIMEOUT is 0, so none is timed yet
++    for (int offset = 2; offset <= 16; offset += 2)
++      for (int s = 0; s < NUM_SESSIONS; s++) send(s % 3, s, offset);
++    while (links_busy()) wait_cycles(1);
++    timeout = 1;
++    ring_access(WRITE, HOLE_TIMEOUT, 32'(timeout), status, data);
++    if (status != 2'd0) fail($sformatf("write of HOLE_TIMEOUT gave status %0d", status));
++
++    // a duplicate of sn 2 starts each count, and every skip leaves the next hole
++    full_load = 1;
++    wait_cycles(30);
++    for (int s = 0; s < NUM_SESSIONS; s++) send(s % 3, s, 2, 4'd0, DUPLICATE);
++    waited = 0;
++    while (releases_pending() && waited < 20000) begin
++      wait_cycles(1);
++      waited++;
++    end
++    full_load = 0;
++    wait_drained();
++
++    // 8 cycles of slack, measured from the verdict, for the skip to pass the
++    // pipeline and the release engine to its beat
++    tick = reload == 0 ? 1 : reload;
++    bound = (timeout + 1) * tick + 64 + 4 * (NUM_SESSIONS - 1) + 8;
++    worst = 0;
++    late = 0;
++    for (int s = 0; s < NUM_SESSIONS; s++) begin
++      if (duplicate_at[s] == 0) begin
++        fail($sformatf("no verdict for the duplicate of session %0d", s));
++      end else if (first_skip_at[s] == 0) begin
++        fail($sformatf("session %0d made no skip", s));
++      end else begin
++        if (first_skip_at[s] - duplicate_at[s] > worst) worst = int'(first_skip_at[s] - duplicate_at[s]);
++        if (first_skip_at[s] - duplicate_at[s] > bound) begin
++          late++;
++          fail($sformatf("first skip of session %0d came %0d cycles after its duplicate, bound %0d", s,
++                         first_skip_at[s] - duplicate_at[s], bound));
++        end
++      end
++    end
++    $display("NOTE first skip at most %0d cycles after the duplicate, bound %0d, %0d sessions late", worst, bound, late);
+     finished = 1;
+   end
+ 
 diff --git a/tb/switch_tb.sv b/tb/switch_tb.sv
 index 9842404..08d4dca 100644
 --- a/tb/switch_tb.sv
