@@ -274,6 +274,15 @@ Runs
      - 0 (global route)
      - 0 (signoff drc, router)
      - 11,081 without macros (signoff figure cell_area_um2)
+   * - r37 timeout wheel round robin, from synthesis
+     - 820643f (fresh clone, every stage)
+     - GDS (7_eco); ``make signoff``: SIGNOFF FAIL, clocks (slew 60.345 ps at TT on 3 register clock pins, limit 60), every other check and every project check passing
+     - +5.0 (high, SS, signoff)
+     - 0
+     - +4.7 (FF, signoff)
+     - 0 (global route)
+     - 0 (signoff drc, router)
+     - 11,208 without macros (signoff figure cell_area_um2)
 
 Each run that decided something has a record beside this table
 (rNN_*.rst) and, from r15 to r19, a picture of the routed layout

@@ -14,15 +14,16 @@ at 900 MHz (mode high) and 400 MHz (mode low). It is built with NUM_SESSIONS =
 The RTL and testbench in rtl/ and tb/ are those of release 1.1 and stay
 locked. The design that make builds is a copy of them in build/src with the
 patches in eco/ applied: HOLE_TIMEOUT widened to 12 bits (rtl.patch,
-tb.patch) and the mends of seven RTL faults with their bench cases
-(rtl_fixes.patch, tb_fixes.patch, runs/r35_mended.rst).
+tb.patch) and the mends of eight RTL faults with their bench cases
+(rtl_fixes.patch, tb_fixes.patch, runs/r35_mended.rst, and the timeout
+wheel's round-robin choice of the next skip, runs/r37_wheel.rst).
 
 The specification is doc/plan.rst with doc/interface.rst, the review table is
 doc/design_review.rst, the protocol models are described in doc/models.rst,
 and the integration notes are in doc/integration.rst. Earlier releases are
 described in runs/releases.rst, and each run in its record under runs/.
 
-![the routed mended design (run r35)](runs/r35_routed.png)
+![the routed design of commit 820643f (run r37)](runs/r37_routed.png)
 
 ## Releases
 
@@ -31,16 +32,18 @@ described in runs/releases.rst, and each run in its record under runs/.
 | 1.0 | 9b4802e (design, flow and checks of 8c16353) | r24 | SIGNOFF PASS (`signoff run --release`) | setup +6.2 ps (high, SS), hold +4.7 ps (FF), insertion 376.7 / 384.9 ps, skew 66.6 ps; idle ratio 19.21% at SS on the netlist's own activity, **over the limit** (r25) |
 | 1.1 | 9316c50 (design and flow of 8ba88be) | r28, repeated as r29 at ecd81ad | SIGNOFF PASS: `make signoff` in a fresh clone, then `signoff run --release` (29 passed, record 20 of 20) | setup +4.4 ps (high, SS), hold +2.7 ps (FF), insertion 375.8 / 378.2 ps, skew 67.0 ps, clock slew 47.2 ps, IR 1.74%, idle ratio 12.29% at SS and 7.67% at TT |
 | 1.2 ECO | not released; ECO scripts run at 119c0d6 | r32, r33 | the ECO's sign-off SIGNOFF PASS (r33, started by hand); no release run (runs/releases.rst) | HOLE_TIMEOUT 12 bits as an ECO on 1.1; setup +2.3 ps, hold +1.1 ps |
-| mended design | not released; 5f1414c | r36 (layout equal to r35's) | `make signoff` in a fresh clone: SIGNOFF PASS (`--record`, 28 passed) and every project check passing; then `signoff run --release`: SIGNOFF PASS (29 passed, record 20 of 20) | HOLE_TIMEOUT 12 bits and seven mends; setup +15.4 ps (high, SS), hold +1.9 ps (FF), insertion 359.4 / 358.8 ps, skew 62.2 ps, clock slew 49.2 ps, IR 1.74%, idle ratio 12.91% at SS and 7.83% at TT |
+| mended design with the timeout wheel's round robin | not released; 820643f | r37 | `make signoff` in a fresh clone: **SIGNOFF FAIL**, clocks (slew 60.345 ps at TT on 3 register clock pins, limit 60); every other check and every project check passing | setup +5.0 ps (high, SS), hold +4.7 ps (FF), insertion 380.9 / 381.4 ps, skew 72.9 ps, idle ratio 12.82% at SS and 7.52% at TT |
+| mended design before the wheel's mend | not released; 5f1414c | r36 (layout equal to r35's) | `make signoff` in a fresh clone: SIGNOFF PASS (`--record`, 28 passed) and every project check passing; then `signoff run --release`: SIGNOFF PASS (29 passed, record 20 of 20) | HOLE_TIMEOUT 12 bits and seven mends; setup +15.4 ps (high, SS), hold +1.9 ps (FF), insertion 359.4 / 358.8 ps, skew 62.2 ps, clock slew 49.2 ps, IR 1.74%, idle ratio 12.91% at SS and 7.83% at TT |
 
-Release 1.1 is the current release. The mended design (1.2's change and the
-mends) is laid out by the flow from synthesis on; its figures come from run
-r36 (runs/r36_fresh.rst): `make signoff` in a fresh clone of commit 5f1414c,
-every stage from synthesis, then `signoff run --release` on that database.
-Every stage's database equals r35's byte for byte, and the picture is r35's.
-The commits after 5f1414c change documents and records only.
+Release 1.1 is the current release. The design that make builds now (commit
+820643f and later, with the timeout wheel's round robin) was laid out from
+synthesis in run r37 (runs/r37_wheel.rst) and is **not signed off**: sign-off
+failed on the clock slew at three register clock pins at TT (60.345 ps, limit
+60). The table below holds the last signed-off figures, from run r36
+(runs/r36_fresh.rst, commit 5f1414c), which is the design without the wheel's
+mend.
 
-## The mended design against its targets
+## The mended design against its targets (r36, before the wheel's mend)
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,6 +67,12 @@ The commits after 5f1414c change documents and records only.
 
 ## Open
 
+- The design with the timeout wheel's round robin (820643f) fails sign-off
+  in r37 on clock slew at TT: 60.345 ps at three register clock pins on the
+  leaf net of descriptor_store's g_command[4] clock gate, where 60 is the
+  limit; the slew comes from the net's wires. It needs a scripted ECO stage on
+  the routed database and sign-off again, and no release run has been made
+  on it.
 - No release is named from the mended design, though it passes
   `signoff run --release` (r36); release 1.2 (the ECO on 1.1) stays
   unreleased (runs/releases.rst).
@@ -104,7 +113,7 @@ Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff` on the patched copy, beside the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 9 minutes on a clean clone at 5f1414c |
+| `bash .ci/run` | the test command: `make ci` (lock, design, bench, mutants and coverage by `signoff` on the patched copy, beside the session-count simulations, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan check with its self-test, and the self-test of check-switching-netlist's fault verdict); 11 minutes on a clean clone at 820643f, beside a layout run |
 | `make bench` | the testbench of the patched copy, every run, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place` | synthesis, scan, floorplan, power grid and placement, with timing reports per mode |
